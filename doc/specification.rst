@@ -358,7 +358,10 @@ again.
 Memory BIST. BIST runs March C- with a solid background on all 11 macros in
 parallel, with the elements up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
 down (r1, w0) and up (r0). One operation is carried out per cycle over 256
-addresses, which takes 2,566 cycles from the end of reset to ``mbist_done``.
+addresses, which takes 2,567 cycles from the end of reset to ``mbist_done``.
+Each SRAM wrapper registers the BIST select, command and pattern beside its
+macro, one register set for each macro, so no single register drives the
+input multiplexers of all 11 macros.
 The 64-word table takes part only at addresses below 64, where it still sees
 the full March order. The read data of each macro is reduced to an all-zero and
 an all-one flag and compared with the expected value. ``mbist_done`` and
@@ -546,7 +549,10 @@ loads in about 580 cycles against about 25,000 to decode it. A full-rate stage
 mapped to 905 cells, and the 24 stages would have cost 8,000 to 15,000 cells
 more for no gain in throughput. The pin stage of ``in_`` and the output stage
 of ``out_`` are built the same way, so ``in_ready`` and ``out_valid`` are high
-at most every other cycle.
+at most every other cycle. The pin stage alone loads its word register through
+a multiplexer in place of a clock gate, because its load enable comes straight
+from ``in_valid``: the clock tree clocks a gate ahead of the flops behind it,
+and the gate's enable check then left the pin no budget.
 
 Collector. Each engine's ``res_valid`` also reaches the collector through a
 two-flop flag of the same length for every engine, so results that appear in

@@ -1,4 +1,9 @@
 // fakeram_256x128 behind its memory BIST multiplexer
+//
+// The BIST select and the BIST command are registered here, beside the macro. From one
+// engine-wide register the select reached every input multiplexer of all eleven macros and
+// set the routed engine's worst path (eight buffers to a far data pin). The select changes
+// only in reset, and the BIST controller allows for the extra cycle of the command.
 
 module ldpc_sram_256x128 (
   input  logic clk,
@@ -13,7 +18,7 @@ module ldpc_sram_256x128 (
   input  logic bist_ce,
   input  logic bist_we,
   input  logic [7:0] bist_addr,
-  input  logic [127:0] bist_wdata
+  input  logic bist_pattern
 );
 
   logic macro_ce;
@@ -21,10 +26,25 @@ module ldpc_sram_256x128 (
   logic [7:0] macro_addr;
   logic [127:0] macro_wdata;
 
-  assign macro_ce = bist_en ? bist_ce : ce;
-  assign macro_we = bist_en ? bist_we : we;
-  assign macro_addr = bist_en ? bist_addr : addr;
-  assign macro_wdata = bist_en ? bist_wdata : wdata;
+  logic bist_sel;
+  logic bist_ce_q;
+  logic bist_we_q;
+  logic [7:0] bist_addr_q;
+  logic bist_pattern_q;
+
+  // keep: flat synthesis would merge the eleven equal copies back into one register
+  (* keep *) always_ff @(posedge clk) begin
+    bist_sel <= bist_en;
+    bist_ce_q <= bist_ce;
+    bist_we_q <= bist_we;
+    bist_addr_q <= bist_addr;
+    bist_pattern_q <= bist_pattern;
+  end
+
+  assign macro_ce = bist_sel ? bist_ce_q : ce;
+  assign macro_we = bist_sel ? bist_we_q : we;
+  assign macro_addr = bist_sel ? bist_addr_q : addr;
+  assign macro_wdata = bist_sel ? {128{bist_pattern_q}} : wdata;
 
   fakeram_256x128 u_macro (
     .clk(clk),

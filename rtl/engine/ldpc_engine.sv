@@ -318,7 +318,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({LINK_WIDTH{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x128 u_sample_1 (
@@ -332,7 +332,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({LINK_WIDTH{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x128 u_post_0_hi (
@@ -346,7 +346,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({128{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x64 u_post_0_lo (
@@ -360,7 +360,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({64{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x128 u_post_1_hi (
@@ -374,7 +374,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({128{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x64 u_post_1_lo (
@@ -388,7 +388,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({64{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x64 u_cn_0 (
@@ -402,7 +402,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({64{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x64 u_cn_1 (
@@ -416,7 +416,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({64{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x64 u_cn_2 (
@@ -430,7 +430,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({64{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_256x64 u_cn_3 (
@@ -444,7 +444,7 @@ module ldpc_engine
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
-    .bist_wdata({64{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   ldpc_sram_64x28 u_table (
@@ -458,7 +458,7 @@ module ldpc_engine
     .bist_ce(bist_table_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr[5:0]),
-    .bist_wdata({TABLE_WIDTH{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
 endmodule

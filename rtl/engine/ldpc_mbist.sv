@@ -2,6 +2,8 @@
 // solid background of all zeros or all ones: up w0, up (r0, w1), up (r1, w0), down (r0, w1),
 // down (r1, w0), up r0, one operation a cycle over 256 addresses (2,560 cycles). The 64-word table
 // takes part only at addresses below 64, which still gives it the full March order.
+// Each SRAM wrapper registers the command once more beside its macro, so read data returns two
+// cycles after the command leaves here and is compared in the third.
 
 module ldpc_mbist (
   input  logic clk,
@@ -43,6 +45,9 @@ module ldpc_mbist (
   logic read_op;
   logic expect_one;
 
+  logic read_0;
+  logic expect_0;
+  logic table_0;
   logic read_1;
   logic expect_1;
   logic table_1;
@@ -97,7 +102,7 @@ module ldpc_mbist (
         end
 
         STATE_FLUSH: begin
-          if (!read_1 && !read_2) begin
+          if (!read_0 && !read_1 && !read_2) begin
             state <= STATE_DONE;
             done <= 1'b1;
             fail <= error;
@@ -121,17 +126,21 @@ module ldpc_mbist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_0 <= 1'b0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
     end else begin
-      read_1 <= state == STATE_RUN && read_op;
+      read_0 <= state == STATE_RUN && read_op;
+      read_1 <= read_0;
       read_2 <= read_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    expect_1 <= expect_one;
-    table_1 <= address[7:6] == 2'b00;
+    expect_0 <= expect_one;
+    table_0 <= address[7:6] == 2'b00;
+    expect_1 <= expect_0;
+    table_1 <= table_0;
     expect_2 <= expect_1;
     table_2 <= table_1;
   end

@@ -44,7 +44,8 @@ module ldpc_input_link
   logic       codeword_next;
 
   ldpc_link_stage #(
-    .WIDTH (LINK_WIDTH + 1)
+    .WIDTH (LINK_WIDTH + 1),
+    .GATED (1'b0)
   ) u_pin_stage (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -2,9 +2,15 @@
 // The stage takes a word only while it is empty, so a chain of stages moves
 // one word every two cycles. That is far more than the links need, and it
 // saves the second word register and multiplexer of a full-rate slice.
+// GATED selects a clock gate for the word register. A stage whose take comes
+// straight from a pin sets it to 0 and loads the word through a multiplexer:
+// the tree clocks a gate ahead of the flops it drives, and the gate's enable
+// check then came 290 ps before the clock edge that the pin's budget counts
+// from (top after the clock tree, routed engine views).
 
 module ldpc_link_stage #(
-  parameter int WIDTH = 128
+  parameter int WIDTH = 128,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,7 +26,6 @@ module ldpc_link_stage #(
 
   logic take;
   logic valid_next;
-  logic data_clk;
 
   assign take = in_valid && in_ready;
   assign valid_next = take || (out_valid && !out_ready);
@@ -37,15 +42,25 @@ module ldpc_link_stage #(
   end
 
   // word register
-  ldpc_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (test_enable),
-    .gated_clk   (data_clk)
-  );
+  if (GATED) begin : g_gated
+    logic data_clk;
 
-  always_ff @(posedge data_clk) begin
-    out_data <= in_data;
+    ldpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      out_data <= in_data;
+    end
+  end else begin : g_load
+    always_ff @(posedge clk) begin
+      if (take) begin
+        out_data <= in_data;
+      end
+    end
   end
 
 endmodule

@@ -33,7 +33,7 @@ ENGINE_PLACE_INPUTS = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT
 ENGINE_CTS_INPUTS = $(PROJECT_ROOT)/flow/common/pre_cts.tcl $(PROJECT_ROOT)/flow/common/post_cts.tcl
 ENGINE_ROUTE_INPUTS =
 ENGINE_FINAL_INPUTS =
-ENGINE_ABSTRACT_INPUTS = $(PROJECT_ROOT)/flow/common/abstract.tcl
+ENGINE_ABSTRACT_INPUTS = $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/common/abstract_obs.py
 
 # Content stamps
 # A stage runs again when the hash of its inputs, and so of every earlier
@@ -70,8 +70,11 @@ ENGINE_final_RUN = $(ORFS_ENGINE) do-finish do-gds
 # Views for the top, one corner a session: with both corners loaded the
 # fast view would get the slow clock-to-output.
 ENGINE_ABSTRACT_RUN = $(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl
+# The typical view serves the top's power run.
 ENGINE_abstract_RUN = $(ENGINE_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
-  $(ENGINE_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+  $(ENGINE_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
+  $(ENGINE_ABSTRACT_RUN) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ \
+    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 
 $(eval $(call engine_stage,synth,,$(ENGINE_SYNTH_INPUTS),1_synth.odb))
 $(eval $(call engine_stage,floorplan,synth,$(ENGINE_FLOORPLAN_INPUTS),2_floorplan.odb))

@@ -33,6 +33,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,engines.tcl pi
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/place_repair.tcl \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT)/flow/common/post_place.tcl
 TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,post_cts.tcl engine_clock.tcl)
+TOP_GRT_INPUTS =
 TOP_ROUTE_INPUTS =
 TOP_FINAL_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/upper_layer_rc.tcl
 
@@ -60,14 +61,16 @@ TOP_synth_STEPS = do-yosys-canonicalize do-yosys do-1_synth
 TOP_floorplan_STEPS = do-floorplan
 TOP_place_STEPS = do-place
 TOP_cts_STEPS = do-cts
-TOP_route_STEPS = do-route
+TOP_grt_STEPS = do-5_1_grt
+TOP_route_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 TOP_final_STEPS = do-finish do-gds
 
 $(eval $(call top_stage,synth,,$(TOP_SYNTH_INPUTS),1_synth.odb))
 $(eval $(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),2_floorplan.odb))
 $(eval $(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),3_place.odb))
 $(eval $(call top_stage,cts,place,$(TOP_CTS_INPUTS),4_cts.odb))
-$(eval $(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),5_route.odb))
+$(eval $(call top_stage,grt,cts,$(TOP_GRT_INPUTS),5_1_grt.odb))
+$(eval $(call top_stage,route,grt,$(TOP_ROUTE_INPUTS),5_route.odb))
 $(eval $(call top_stage,final,route,$(TOP_FINAL_INPUTS),6_final.odb))
 
 # CI: the top's constraints on its synthesized netlist. Without the engine's

@@ -48,11 +48,22 @@ over the macro columns at 8.64 um::
      - 13.2 mV (1.89%)
      - 12.9 mV (1.84%)
      - 14
+   * - and M5 straps at 2.7 um
+     - 8.5 mV (1.22%)
+     - 8.6 mV (1.23%)
+     - 14
 
-The drop is still almost five times the engine's 0.4%. The worst points
-are now the table SRAM and the SRAM clock buffers in the channels next to
-the tops of the posterior columns, where a channel row's M2 rail reaches an
-M5 strap only several microns away. These figures are estimates of our own,
-not sign-off's, and rest on an assumed activity and the SRAMs' typical-only
-power. The grid change is in the flow and has been routed again; sign-off's
-IR check has not been run on it.
+The drop is still about three times the engine's 0.4%. The worst points
+are single strong cells where a row's M2 rail reaches an M5 strap only
+microns away: the SRAM clock buffers next to the tops of the posterior and
+check-node columns, the output buffers along the east edge, and the table
+SRAM. Halving the M5 pitch took a third off, at about 8% more of the M5
+tracks (M5 was at 19% in global routing). The flow now builds the grid
+with M5 at 2.7 um, and the SRAM clock buffers are BUFx4f in place of
+BUFx12f, since each drives only its SRAM's clock pin.
+
+On the routed database of that grid (third run of
+``runs/ldpc_engine_route.rst``, with its SPEF) the same analysis read
+8.5 mV (1.22%) on VDD and 8.6 mV on VSS. These figures are estimates of our
+own, not sign-off's, and rest on an assumed activity and the SRAMs'
+every-cycle power. Sign-off's IR check has not been run on the new grid.

@@ -77,6 +77,12 @@ track of the band and every routed net.
      - 0
      - 0
      - 15,938 (55.8%)
+   * - grid of ``runs/ldpc_engine_grid.rst``, scan ports false outside shift
+     - -53.7
+     - +2.5
+     - 0
+     - 0
+     - 15,928 (55.7%)
 
 The second run routed clean in the same 60 minutes and at the same 18.2 GB
 peak, and the floorplan check passed on it (no net on M6 in the band).
@@ -96,3 +102,26 @@ as port registers far from the mean clock arrival. The func and mbist SDCs
 now declare the scan ports false paths, with that reason, and the flow
 repairs setup with a 10 ps margin. Placement, grid, macros, parasitics,
 electrical, corners, sdc, constrained and exceptions passed.
+
+Third run
+---------
+
+The third run carried the new grid (core M6 over the SRAMs, M5 at 2.7 um),
+BUFx4f SRAM clock buffers and the scan port false paths. It routed clean,
+but the router peaked at 20.0 GB, and setup at the final report fell from
++10.4 ps after global routing to -53.7 ps (TNS -559 ps). ``signoff run
+--only timing,placement,macros,grid`` then read::
+
+    fail setup/func/SS: -0.053744 ns (at least 0), bist_mode$_DFFE_PN_/QN to u_post_0_hi.u_macro/wd_in[37]; 32 of 12298 endpoints miss
+    fail slew/func/SS: 49 pins over; worst _53308_/A 0.3438 ns (at most 0.32)
+    fail slew/func/TT: 63.965 ps (at most 60), u_canceller.bin[27]$_SDFF_PP0_/CLK; 1 of 5649 pins over
+
+Port skew now passes. The failing path is the BIST select ``bist_mode``,
+one flop whose buffer tree reaches the multiplexer of every SRAM input
+(eight buffers and one AO21 to ``wd_in[37]`` at the north end of the P0
+column). It was the worst path at placement in earlier runs too. The 49
+slow pins and the one clock pin over 60 ps were not there on the second
+run. Neither the denser M5 nor the smaller SRAM clock buffer has been
+separated as their cause, and the flow repairs no slew after detailed
+routing. The floorplan check passed on this database (55.7%, 1,248 free
+M6 tracks in the band).

@@ -19,3 +19,9 @@ ldpc_top_cts,ldpc_top,cts,-187.0,-1111,10.0,,,3925,,routed engine views; 6759 ho
 ldpc_top_cts,ldpc_top,cts,-185.0,-285,10.5,,,3898,,delay buffers at the engine clock pins; mbist_en on two cycles; 6369 hold buffers
 ldpc_top_cts,ldpc_top,global_route,-152.9,-1828,-48.6,2014,,,,three congestion iterations; 1716 of 1758 congested gcells over the inner engines
 ldpc_engine_route,ldpc_engine,final,10.0,0,2.3,0,0,15938,55.8,SRAMs 0.192 um apart; band blocked in slabs around every strap
+ldpc_engine_grid,ldpc_engine,cts,,,,,,,,own drop estimate 404 mV (57.7%) with SRAM grids of their own on M6
+ldpc_engine_grid,ldpc_engine,cts,,,,,,,,own drop estimate 13.2 mV (1.89%) with the core M6 over the SRAMs
+ldpc_engine_grid,ldpc_engine,cts,,,,,,,,own drop estimate 8.5 mV (1.22%) with M5 straps at 2.7 um
+ldpc_engine_route,ldpc_engine,place,-10.2,-17,,,,15473,54.1,M5 straps at 2.7 um; BIST pattern into the SRAM data pins
+ldpc_engine_route,ldpc_engine,cts,34.7,0,11.7,,,,,BUFx4f SRAM clock buffers; 2477 hold buffers
+ldpc_engine_route,ldpc_engine,final,-53.7,-559,2.5,0,0,15928,55.7,bist_mode to the SRAM inputs; 49 slew pins over 320 ps; router peak 20.0 GB

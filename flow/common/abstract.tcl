@@ -32,5 +32,11 @@ if {$corner eq "slow"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $::env(RESULTS_DIR)/ldpc_engine.lef
+  write_abstract_lef $::env(RESULTS_DIR)/ldpc_engine_shapes.lef
+
+  # M1 to M5 are closed over the whole engine but the pin strip. Their
+  # wires as obstructions left the top's global router gaps that it
+  # counted as capacity over the inner engines.
+  exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/flow/common/abstract_obs.py \
+    $::env(RESULTS_DIR)/ldpc_engine_shapes.lef $::env(RESULTS_DIR)/ldpc_engine.lef
 }

@@ -53,7 +53,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 estimate_parasitics -placement
 
-set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_clock_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name original_net

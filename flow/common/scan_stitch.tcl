@@ -2,7 +2,8 @@
 # Runs after global placement. The flops are ordered along a serpentine over
 # the core and cut into SCAN_CHAINS chains of equal length, each from its
 # scan_in port to its scan_out port. QN feeds the next SI, so every flop
-# inverts the shifted data.
+# inverts the shifted data. Flops of different clocks never share a chain,
+# since shift would then depend on two trees arriving together.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,8 +24,38 @@ if {[info exists ::env(SCAN_SYNC_FIRST_STAGE)]} {
   set sync_pattern {^$}
 }
 
-# Scan flops in serpentine order
-set flops {}
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next "NULL"
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  utl::error FLW 947 "No clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+}
+
+# Scan flops in serpentine order, by clock
+set groups [dict create]
 set plain {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -33,7 +64,7 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set row [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $stripe}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $inst $row $key]
+    dict lappend groups [clock_root [$inst findITerm CLK]] [list $inst $row $key]
   } elseif {[regexp {^DFF} $master_name]} {
     lappend plain [$inst getName]
   }
@@ -41,13 +72,46 @@ foreach inst [$block getInsts] {
 foreach name $plain {
   utl::warn FLW 941 "Flop $name is not a scan flop and stays off the chains."
 }
-set flops [lsort -integer -index 2 $flops]
-set flops [lsort -integer -index 1 $flops]
-set flop_count [llength $flops]
+set flop_count 0
+dict for {clock members} $groups {
+  incr flop_count [llength $members]
+}
 if {$flop_count == 0} {
   utl::error FLW 942 "No scan flops to stitch."
 }
-set length [expr {($flop_count + $chain_count - 1) / $chain_count}]
+
+# Chains by clock
+# Each smaller clock gets its share of the chains, and at least enough to
+# stay within the length limit. The largest takes the rest.
+set order [lsort -integer -decreasing -index 1 [lmap {clock members} $groups {list $clock [llength $members]}]]
+set plan {}
+set left $chain_count
+foreach entry [lrange $order 1 end] {
+  lassign $entry clock size
+  set share [expr {max(($size + $max_length - 1) / $max_length, round(double($chain_count) * $size / $flop_count))}]
+  lappend plan [list $clock $share]
+  incr left -$share
+}
+set plan [linsert $plan 0 [list [lindex $order 0 0] $left]]
+
+set chains {}
+set length 0
+foreach entry $plan {
+  lassign $entry clock share
+  set members [lsort -integer -index 2 [dict get $groups $clock]]
+  set members [lsort -integer -index 1 $members]
+  set size [llength $members]
+  if {$share < 1} {
+    utl::error FLW 948 "No chain left for the $size flops of $clock."
+  }
+  for {set chain 0} {$chain < $share} {incr chain} {
+    set first [expr {$chain * $size / $share}]
+    set last [expr {($chain + 1) * $size / $share - 1}]
+    lappend chains [lrange $members $first $last]
+    set length [expr {max($length, $last - $first + 1)}]
+  }
+  utl::info FLW 949 "$size flops of $clock in $share chains."
+}
 if {$length > $max_length} {
   utl::error FLW 943 "$flop_count flops need chains of $length, over $max_length."
 }
@@ -131,12 +195,7 @@ proc chain_tail {block index tail_net buffer_master} {
 
 # Stitch
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set members {}
-  foreach entry [lrange $flops $first $last] {
-    lappend members [lindex $entry 0]
-  }
+  set members [lmap entry [lindex $chains $chain] {lindex $entry 0}]
 
   # A chain never ends on a synchronizer's first stage.
   set end [expr {[llength $members] - 1}]

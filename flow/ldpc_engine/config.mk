@@ -37,3 +37,10 @@ export SCAN_MAX_LENGTH = 250
 
 # Routing
 export MAX_ROUTING_LAYER = M6
+
+# Repair margins
+# Repair before routing sees estimated wires. The third routed run came out
+# with 49 pins up to 344 ps against the 320 ps limit, so repair aims 20%
+# under the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

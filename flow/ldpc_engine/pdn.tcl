@@ -1,7 +1,9 @@
 # Engine power grid
 # M1 and M2 rails, M5 and M6 straps, supply pins on M6. The M6 pitch of
 # 8.64 um takes about 9% of the band's M6 tracks, which leaves the top a
-# third of the engine's M6 tracks.
+# third of the engine's M6 tracks. The M5 straps stand 2.7 um apart, half
+# the platform's pitch, because the thin M1 and M2 rails between them set
+# most of the drop at the strong buffers along the band and channel edges.
 
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -13,7 +15,7 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {8.64} -offset {0.513}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}

@@ -39,3 +39,4 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include scripts/own.mk
+include flow/signoff.mk

@@ -32,8 +32,21 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # core clock ports
-set core_inputs [get_ports {in_data* in_first in_valid out_ready scan_in* scan_en test_mode mbist_en}]
-set core_outputs [get_ports {in_ready out_data* out_first out_valid scan_out* mbist_done mbist_fail}]
+# Scan stitching gives each clock chains of its own, the largest clock the
+# first ones, so the 78 reg_clk flops form the last chain (275).
+proc ports_except {pattern number} {
+  set kept {}
+  foreach port [get_ports $pattern] {
+    if {![regexp "\\\[$number\\\\?\\\]\$" [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+set core_inputs [concat [get_ports {in_data* in_first in_valid out_ready scan_en test_mode mbist_en}] \
+  [ports_except scan_in* 275]]
+set core_outputs [concat [get_ports {in_ready out_data* out_first out_valid mbist_done mbist_fail}] \
+  [ports_except scan_out* 275]]
 set core_clock [at_mean_arrival core_clk]
 if {$top_mode eq "shift"} {
   set input_budget [expr {0.4 * $core_period}]
@@ -56,6 +69,15 @@ set_input_delay {*}$register_clock -max $register_budget $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max $register_budget $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# reg_clk scan chain
+set register_scan_in [get_ports {scan_in[275]}]
+set register_scan_out [get_ports {scan_out[275]}]
+set register_scan_budget [expr {$top_mode eq "shift" ? 0.4 * $register_period : $input_budget}]
+set_input_delay {*}$register_clock -max $register_scan_budget $register_scan_in
+set_input_delay {*}$register_clock -min 0 $register_scan_in
+set_output_delay {*}$register_clock -max $register_scan_budget $register_scan_out
+set_output_delay {*}$register_clock -min 0 $register_scan_out
 
 # scan ports outside shift
 if {$top_mode ne "shift"} {

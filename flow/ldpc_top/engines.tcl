@@ -64,3 +64,47 @@ dict for {number place} $positions {
     -location [list $x($column,$side) $y($row)] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
+
+# Link regions
+# Each engine's link stages stand in the spine, level with the engine's pins,
+# the outer engine's next to the spine's edge and the inner engine's beside
+# them. The outer links then cross the inner engine's band on straight M6
+# wires. Placed freely, they gathered in the central channel, and global
+# routing overflowed there and on M7 over the inner engines' bands, where
+# the nets climbed to the pin rows.
+set pin_span 88.0
+set region_width 16.0
+set row_gap $::env(MACRO_ROWS_HALO_X)
+set spine_edge(west) [expr {$x(inner,west) + $engine_width}]
+set spine_edge(east) $x(inner,east)
+dict for {number place} $positions {
+  lassign $place column side row orientation
+  set slot [expr {$column eq "outer" ? 0 : 1}]
+  if {$side eq "west"} {
+    set x0 [expr {$spine_edge(west) + $row_gap + $slot * $region_width}]
+  } else {
+    set x0 [expr {$spine_edge(east) - $row_gap - ($slot + 1) * $region_width}]
+  }
+  if {$row eq "north"} {
+    set y0 $y(north)
+  } else {
+    set y0 [expr {$y(south) + $engine_height - $pin_span}]
+  }
+  set region [odb::dbRegion_create $block "link_$number"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x0 + $region_width) * $dbu)}] [expr {round(($y0 + $pin_span) * $dbu)}]
+  set group [odb::dbGroup_create $region "link_$number"]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_link_$number.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 925 "no cells of u_link_$number for its region"
+  }
+  utl::info FLW 926 [format "link %d: %d cells in %.1f to %.1f x %.1f to %.1f um" \
+    $number $members $x0 [expr {$x0 + $region_width}] $y0 [expr {$y0 + $pin_span}]]
+}

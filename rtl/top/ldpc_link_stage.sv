@@ -2,11 +2,11 @@
 // The stage takes a word only while it is empty, so a chain of stages moves
 // one word every two cycles. That is far more than the links need, and it
 // saves the second word register and multiplexer of a full-rate slice.
-// GATED selects a clock gate for the word register. A stage whose take comes
-// straight from a pin sets it to 0 and loads the word through a multiplexer:
-// the tree clocks a gate ahead of the flops it drives, and the gate's enable
-// check then came 290 ps before the clock edge that the pin's budget counts
-// from (top after the clock tree, routed engine views).
+// GATED selects a clock gate for the word register. A stage fed straight
+// from pins sets it to 0 and loads through a multiplexer selected by its own
+// in_ready. With in_valid as the gate's enable, the tree clocked the gate
+// 290 ps before the edge that the pin's budget counts from, and with in_valid
+// as the select its fanout of 129 missed by 26 ps.
 
 module ldpc_link_stage #(
   parameter int WIDTH = 128,
@@ -56,8 +56,10 @@ module ldpc_link_stage #(
       out_data <= in_data;
     end
   end else begin : g_load
+    // The stage is empty whenever in_ready is high, so it may load then
+    // without in_valid. in_valid then reaches only the two handshake flops.
     always_ff @(posedge clk) begin
-      if (take) begin
+      if (in_ready) begin
         out_data <= in_data;
       end
     end

@@ -125,3 +125,29 @@ run. Neither the denser M5 nor the smaller SRAM clock buffer has been
 separated as their cause, and the flow repairs no slew after detailed
 routing. The floorplan check passed on this database (55.7%, 1,248 free
 M6 tracks in the band).
+
+Fourth run
+----------
+
+The fourth run carried the BIST select and command registered in each SRAM
+wrapper (the third run's worst path), the grid of the third run, and repair
+20% under the slew and capacitance limits. It placed with WNS 0 at 55%,
+reached +26.6 ps setup and +11.8 ps hold after the tree (3,163 hold
+buffers) and +11.1 ps after global routing with no overflow. Detailed
+routing took 70 minutes on four threads (peak 19.5 GB) and ended with no
+violations, but the final report read::
+
+    wns max -69.48
+    tns max -685.31
+    Design area 16280 um^2 57% utilization.
+
+    place7531/Y (BUFx24_ASAP7_75t_L)   124 loads, 107.07 fF
+    _60000_/A2 (OA211x2_ASAP7_75t_R)   slew 474.36 ps, wire 157.51 ps
+
+The failing paths all start at ``u_canceller.step_2`` and end in the
+canceller's ``bin`` registers. A placement buffer drives 124 loads across
+the canceller, and the routed net is far slower than its estimate (157 ps
+of wire delay against a setup slack of +11 ps at global routing). The
+``bist_mode`` path of the third run is gone. The fix is a split of that net
+by an ECO on the routed database; that ECO has not been written yet, and
+the worst hold in the final report was -1.07 ps.

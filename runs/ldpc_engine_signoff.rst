@@ -42,3 +42,33 @@ Causes and what followed:
 Pictures of both nets before repair: ``ldpc_engine_ir_vdd_before.png`` and
 ``ldpc_engine_ir_vss_before.png``, drawn by ``scripts/signoff_own/drop_map.py``
 from the run's ``ir/NET.voltage.csv`` (the worst pin per square micron).
+
+Second whole run
+----------------
+
+The second whole run (four threads, 26 minutes, with ``--record``) judged
+the fourth routed engine of ``runs/ldpc_engine_route.rst``: BIST command
+registered beside each SRAM, 0.192 um between stacked SRAMs, core M6 over
+the SRAMs and M5 straps at 2.7 um. Its verdict was SIGNOFF FAIL with 23
+checks passed::
+
+    FAIL  slack        fail setup/func/SS: -0.069484 ns (at least 0), u_canceller.step_2[2]$_DFF_P_/QN to u_canceller.bin[3]$_SDFF_PP0_/D; 21 of 12564 endpoints miss
+    FAIL  electrical   fail slew/func/SS: 87 pins over; worst _58038_/B 0.5117 ns (at most 0.32)
+    OPEN  ir           fail drop/VDD: 1.2107 % (at most 0.4), 8.48 mV at u_table.u_macro (108.511, 127.824)
+                       fail drop/VSS: 1.2244 % (at most 0.4), 8.57 mV at u_table.u_macro (108.511, 127.44)
+    FAIL  routing      fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row
+    FAIL  record       fail pending/*: nothing fails under the pending row ldpc_engine:record
+
+Routing is now clean and the record row exists (``runs/signoff.csv``), so
+both of those pending rows are gone. Hold passed at +2.8 ps, and gatesim
+with the BIST run on the final netlist, equiv, rtl, crossings, lvs, drc,
+power (81.6 mW), clocks, sdc and macros passed.
+
+The setup and slew misses come from one net: a BUFx24 placement buffer in
+the canceller drives 124 loads, and routed it reaches 0.51 ns of slew at
+SS (limit 0.32 ns), 87 to 92 pins in every mode. They stand in
+``signoff/pending`` until an ECO on the routed database splits that net.
+
+The drop fell from 57% to 1.21%, the same as the flow's own estimate for
+this grid (``runs/ldpc_engine_grid.rst``), and its worst point is now the
+table SRAM. It is still three times the engine's 0.4%.

@@ -25,3 +25,9 @@ ldpc_engine_grid,ldpc_engine,cts,,,,,,,,own drop estimate 8.5 mV (1.22%) with M5
 ldpc_engine_route,ldpc_engine,place,-10.2,-17,,,,15473,54.1,M5 straps at 2.7 um; BIST pattern into the SRAM data pins
 ldpc_engine_route,ldpc_engine,cts,34.7,0,11.7,,,,,BUFx4f SRAM clock buffers; 2477 hold buffers
 ldpc_engine_route,ldpc_engine,final,-53.7,-559,2.5,0,0,15928,55.7,bist_mode to the SRAM inputs; 49 slew pins over 320 ps; router peak 20.0 GB
+ldpc_engine_route,ldpc_engine,place,0.0,0,,,,15745,55.0,BIST command registered in each SRAM wrapper; repair 20% under slew and capacitance limits
+ldpc_engine_route,ldpc_engine,cts,26.6,0,11.8,,,,,3163 hold buffers
+ldpc_engine_route,ldpc_engine,global_route,11.1,0,,0,,,,
+ldpc_engine_route,ldpc_engine,final,-69.5,-685,-1.1,0,0,16280,57.0,canceller net of 124 loads routed at 474 ps slew
+ldpc_top_route,ldpc_top,cts,5.2,0,13.8,,,,,in_ pin stage loads on in_ready; previous engine views; 6308 hold buffers
+ldpc_top_route,ldpc_top,global_route,,,,12207,,,,engine abstract closed below M6; link stages placed freely

@@ -75,6 +75,15 @@ dict for {number place} $positions {
 set pin_span 88.0
 set region_width 16.0
 set row_gap $::env(MACRO_ROWS_HALO_X)
+set row [lindex [$block getRows] 0]
+set site_x [[$row getSite] getWidth]
+set site_y [[$row getSite] getHeight]
+set core_x [[$block getCoreArea] xMin]
+set core_y [[$block getCoreArea] yMin]
+proc on_grid {microns pitch origin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$origin + int(round($microns * $dbu - $origin) / $pitch) * $pitch}]
+}
 set spine_edge(west) [expr {$x(inner,west) + $engine_width}]
 set spine_edge(east) $x(inner,east)
 dict for {number place} $positions {
@@ -90,10 +99,11 @@ dict for {number place} $positions {
   } else {
     set y0 [expr {$y(south) + $engine_height - $pin_span}]
   }
+  # On the site grid, or the legalizer leaves edge cells a few nm outside.
   set region [odb::dbRegion_create $block "link_$number"]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round(($x0 + $region_width) * $dbu)}] [expr {round(($y0 + $pin_span) * $dbu)}]
+  odb::dbBox_create $region [on_grid $x0 $site_x $core_x] [on_grid $y0 $site_y $core_y] \
+    [on_grid [expr {$x0 + $region_width}] $site_x $core_x] [on_grid [expr {$y0 + $pin_span}] $site_y $core_y]
   set group [odb::dbGroup_create $region "link_$number"]
   set members 0
   foreach inst [$block getInsts] {

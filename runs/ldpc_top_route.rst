@@ -1,0 +1,83 @@
+ldpc_top clock tree and global route
+====================================
+
+These runs follow ``runs/ldpc_top_cts.rst``. They were made in a build
+folder of their own, on the views of the engine's third routed run, to
+judge the top's changes at the clock tree and at global routing before the
+engine's new views existed. Every run used four threads.
+
+Clock tree
+----------
+
+The RTL now loads the ``in_`` pin stage through a multiplexer selected by
+its own ``in_ready``, in place of a clock gate enabled by ``in_valid``
+(-185 ps in the earlier record, and -26 ps with ``in_valid`` as the
+select). Scan stitching now keeps each clock's flops apart::
+
+    [INFO FLW-0949] 4692 flops of clk in 19 chains.
+    [INFO FLW-0949] 78 flops of reg_clk in 1 chains.
+    [INFO FLW-0946] Stitched 4770 flops into 20 chains of at most 247.
+
+The reg_clk chain's ports (275) are timed against reg_clk; against
+core_clk, ``scan_out[275]`` had missed hold by 10.9 ps. After the tree and
+repair the top read::
+
+    [INFO RSZ-0032] Inserted 6308 hold buffers.
+    worst slack max 5.21
+    worst slack min 13.84
+
+Global route with a closed engine abstract
+------------------------------------------
+
+The engine's LEF had listed its wires below M6 as obstructions, and the
+earlier global route (2,014 overflow) had counted the gaps between them as
+capacity. The abstract now closes M1 to M5 except along the pin edge. With
+the link stages still placed freely, the router then found much less room::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2020338        264555           13.09%             6 /  0 / 806
+    M4             1894807        199835           10.55%             5 /  0 / 830
+    M5             1807225        134992            7.47%             1 /  5 / 993
+    M6             2802930        235779            8.41%             6 /  1 / 5164
+    M7             3214969         71116            2.21%             1 /  5 / 4390
+    Total         14194984       1304482            9.19%            21 / 15 / 12207
+
+Sorted by place, the congested gcells were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - direction
+     - gcells
+     - overflow
+   * - central channel
+     - horizontal
+     - 1,074
+     - 1,900
+   * - bands of the inner engines 2 to 5
+     - horizontal
+     - 3,592
+     - 3,999
+   * - bands of the inner engines 2 to 5
+     - vertical
+     - 3,479
+     - 4,905
+   * - bands of the outer engines
+     - both
+     - 358
+     - 454
+
+Most vertical overflow lay within 40 um of the central channel, on gcells
+that the top's M7 straps leave no track (M3 and M5 are closed there), and
+its nets were those of the outer links (``u_link_6`` above all). The
+placer had put the outer links' stages in the central channel, so their
+nets ran along the channel and climbed over the inner engine's band to the
+pin rows. The floorplan now fences each link in the spine, level with its
+engine's pins (16 um by 88 um, the outer link next to the spine's edge),
+so that the outer links cross the inner bands on straight M6 wires.
+
+Not run or not checked
+----------------------
+
+Detailed routing was not started on any of these databases.

@@ -8,37 +8,39 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off. RTL, reference model and testbench are complete at full size. The engine is routed and has had its first whole `signoff run` (24 checks pass; routing, IR drop and the record row are open, see `runs/ldpc_engine_signoff.rst`). The top is placed and has a clock tree on the routed engine's views, with setup still missed, and its global route overflows over the inner engines; it has not been routed in detail.
+The design is not signed off. RTL, reference model and testbench are complete at full size. The engine is routed to GDS and its second whole `signoff run` passes 23 checks; setup, slew (both on one canceller net) and IR drop are open (`runs/ldpc_engine_signoff.rst`). The top has been taken to its clock tree and global route in trial runs only (`runs/ldpc_top_route.rst`); it has not been routed in detail, and its whole `signoff run` has not been made.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| engine setup, routed, every mode, SS | 0 ps | +24.8 ps | `runs/ldpc_engine_signoff.rst` |
-| engine hold, routed, every mode, FF | 0 ps | +9.3 ps | `runs/ldpc_engine_signoff.rst` |
-| engine placed at SS | WNS >= -47 ps | +56.9 ps | `runs/ldpc_engine_place.rst` |
-| top placed at SS, stand-in engine views | WNS >= -47 ps | +2.1 ps | `runs/ldpc_top_place.rst` |
-| top placed at SS, routed engine views | WNS >= -47 ps | -63.3 ps (listed miss) | `runs/ldpc_top_cts.rst` |
-| top after the clock tree | 0 ps | -185 ps (listed miss) | `runs/ldpc_top_cts.rst` |
+| engine setup, routed, every mode, SS | 0 ps | -69.5 ps (listed miss) | `runs/ldpc_engine_signoff.rst`, second run |
+| engine hold, routed, every mode, FF | 0 ps | +2.8 ps | `runs/ldpc_engine_signoff.rst`, second run |
+| engine slew | 320 ps | 87 to 92 pins up to 569 ps (listed miss) | `runs/ldpc_engine_signoff.rst`, second run |
+| engine placed at SS | WNS >= -47 ps | 0 ps (WNS 0) | `runs/ldpc_engine_route.rst`, fourth run |
+| engine routing DRC | 0 | 0 | `runs/ldpc_engine_signoff.rst`, second run |
+| engine static IR drop at virus power | 0.4% | 1.21% VDD, 1.22% VSS (listed miss) | `runs/ldpc_engine_signoff.rst`, second run |
+| engine power on the workload | | 81.6 mW | `runs/ldpc_engine_signoff.rst`, second run |
+| top after the clock tree, previous engine views | 0 ps | +5.2 ps setup, +13.8 ps hold | `runs/ldpc_top_route.rst` |
+| top global route | no overflow | 12,207 (listed miss, before the link regions) | `runs/ldpc_top_route.rst` |
+| top static IR drop | 2.0% | not run (floorplan estimate 1.7%) | `runs/ldpc_top_floorplan.rst` |
 | cycles per codeword (`bench_codeword_cycles`) | 44,000 | 24,629 | bench `+test=workload` |
 | user data per engine | 0.2 Gb/s | 0.35 Gb/s | bench `+test=workload` |
-| engine utilization | 54% | 53.9% placed, 55.5% routed | `runs/ldpc_engine_route.rst` |
-| engine cells | 48,000 (synthesis 1.5 times) | 40,807 synthesized | `runs/ldpc_engine_signoff.rst` |
+| engine utilization | 54% | 55% placed, 57% routed | `runs/ldpc_engine_route.rst`, fourth run |
+| engine cells | 48,000 (synthesis 1.5 times) | 42,203 synthesized | `runs/ldpc_engine_signoff.rst`, second run |
 | top cells of its own | 26,000 | 13,344 synthesized | `runs/ldpc_top_place.rst` |
-| engine static IR drop at virus power | 0.4% | 56.7% VDD, 55.8% VSS in sign-off; 1.89% estimated after the grid fix (listed miss) | `runs/ldpc_engine_signoff.rst`, `runs/ldpc_engine_grid.rst` |
-| top static IR drop | 2.0% | not run (floorplan estimate 1.7%) | `runs/ldpc_top_floorplan.rst` |
-| engine skew (estimated parasitics) | 80 ps | 61.7 ps slow, 49.5 ps fast | `make own-skew` |
-| SLVT share, engine | 28% | 9.9% | `make own-vt` |
-| scan chains | 250 flops | engine 177; top 299 on 16 chains (listed miss; 20 chains since commit 60a0078, not stitched yet) | floorplan check, `runs/ldpc_top_cts.rst` |
-| memory BIST on the final engine netlist | pass | pass (gatesim) | `runs/ldpc_engine_signoff.rst` |
+| engine skew (estimated parasitics) | 80 ps | 61.7 ps slow, 49.5 ps fast (third run) | `make own-skew` |
+| SLVT share, engine | 28% | 9.9% (third run) | `make own-vt` |
+| scan chains | 250 flops | engine 181; top 247 in 20 chains, reg_clk apart (trial run) | `runs/ldpc_top_route.rst` |
+| memory BIST on the final engine netlist | pass | pass (gatesim) | `runs/ldpc_engine_signoff.rst`, second run |
 | virus access, posterior macros | 80% | 63.9% (listed miss) | bench `+test=virus` |
 | virus access, check-node macros | 80% | 32% (listed miss, bound by the store) | bench `+test=virus` |
 | line and branch coverage | 90% | pass | `runs/bench_mutants.rst` |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | `runs/bench_mutants.rst` |
 
-The layout figures come from the runs named, made on the RTL of commit 9128a10; the bench figures were measured again on commit 60a0078, whose only RTL change is the top's chain count. Every miss stands in `signoff/pending`.
+The engine's layout and sign-off figures come from RTL commit dcce85e (the BIST command registered beside each SRAM). The top's trial runs used RTL commit 5f9a5a6 on the third routed engine's views. Bench, coverage and mutants were measured again on commit 5f9a5a6. The skew and SLVT figures are from the third routed engine and were not measured again. Every miss stands in `signoff/pending`.
 
-Closed: specification, interface, integration notes and review table; reference model with its own checks; RTL of every unit; the self-checking testbench (eleven runs, all passing); constraints for the modes `func`, `shift` and `mbist`; floorplans of both levels; engine placement, clock tree, routing and GDS; the four-state, scan shift, SLVT, utilization, skew and flat-timing scripts.
+Closed: specification, interface, integration notes and review table; reference model with its own checks; RTL of every unit; the self-checking testbench (eleven runs, all passing); constraints for the modes `func`, `shift` and `mbist`; floorplans of both levels; engine placement, clock tree, routing and GDS with a clean route; scan chains of at most 250 flops that never mix clocks; the engine's views at three corners, one corner a session; the four-state, scan shift, SLVT, utilization, skew and flat-timing scripts; `make handoff` and `make signoff`.
 
-Open: the engine's IR drop (1.89% estimated after the grid fix, against 0.4%) and a sign-off run on the clean reroute; the top's restitching into 20 chains, clock-tree setup, global-route overflow (2,014 over the inner engines), detailed route, GDS and IR run; the top's whole `signoff run`; flat timing on routed parasitics; hand-off views; RTL freeze.
+Open: the engine's canceller net (setup and slew, to be split by an ECO on the routed database) and its IR drop (1.21% against 0.4%); the top on the new engine views with its link regions: global route, detailed route, GDS, IR and its whole `signoff run`; flat timing on routed parasitics of both levels; RTL freeze. `make signoff` has not been run from a clean checkout.
 
 ## Layout of the repository
 
@@ -65,6 +67,8 @@ The project needs the machine's `signoff` command (the sign-off of record; only 
 | `make ci` | the test command: model checks, four-state check, signoff's function checks, engine flow through placement with `--early` and the floorplan check, top `--early` |
 | `make bench` | the testbench on the RTL, every run |
 | `make model` | regenerates the code table and the test cases |
-| `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`) |
+| `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`, `engine-abstract`, `top-grt`) |
+| `make handoff` | both levels' GDS, netlist, SPEF and SDC, and the engine's LEF and Liberty, in `build/handoff` |
+| `make signoff` | builds every level, then runs `signoff run` on both and the project's own scripts |
 
 Build products go to `build/`, which is best made a link to a cache folder.

@@ -32,7 +32,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,engines.tcl pi
   $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/place_repair.tcl \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT)/flow/common/post_place.tcl
-TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,post_cts.tcl engine_clock.tcl)
+TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,pre_cts.tcl post_cts.tcl engine_clock.tcl)
 TOP_GRT_INPUTS =
 TOP_ROUTE_INPUTS =
 TOP_FINAL_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/upper_layer_rc.tcl

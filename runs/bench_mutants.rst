@@ -71,3 +71,11 @@ Weaknesses that stay listed: the bench does not plant memory faults, so BIST
 is judged on fault-free memories only, and the check-node write conflict
 between slices k-2 and k is covered by an RTL assertion that never fired
 because the schedule never produced the condition.
+
+On commit 5f9a5a6 (BIST command registered beside each SRAM, ``in_`` pin
+stage without its clock gate) bench, coverage and mutants passed again in
+a clean clone. The draw left four survivors, each of a kind listed above:
+an activity counter bit that never clears (as 3), bit 0 of the BIST
+down-count address in engine 3 (as 96), the canceller's ``column_last``
+stuck at 0 (as 100, read from the RTL, not proved) and dispatch allowed in
+BIST mode (as 105). No new test was written for them.

@@ -78,7 +78,7 @@ export SCAN_SYNC_FIRST_STAGE = _sync\.meta
 # Clock tree
 # The engines stay on the tree, so it balances the top's flops against
 # their insertion delay.
-export PRE_CTS_TCL =
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # Routing

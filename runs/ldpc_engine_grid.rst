@@ -67,3 +67,44 @@ On the routed database of that grid (third run of
 8.5 mV (1.22%) on VDD and 8.6 mV on VSS. These figures are estimates of our
 own, not sign-off's, and rest on an assumed activity and the SRAMs'
 every-cycle power. Sign-off's IR check has not been run on the new grid.
+
+Sign-off and a further study
+----------------------------
+
+Sign-off's IR check on the fourth routed engine read 1.21% on VDD and
+1.22% on VSS, worst at the table SRAM (``runs/ldpc_engine_signoff.rst``),
+in line with the estimate above.
+
+A further study ran OpenROAD's drop analysis on the third run's clock-tree
+database, with each SRAM's Liberty power plus its every-cycle power and the
+cells at 10% activity (81.5 mW in all), and made one group of layers ideal
+at a time to find where the drop sits:
+
+* The table SRAM (8.5 mV) lies halfway between two M6 pairs. With M4 ideal
+  its drop fell to 4.1 mV, with M5 ideal to 3.7 mV; the rails and the
+  M2-to-M5 stacks made no difference there.
+* The worst cells (2.5 to 2.8 mV) are clock buffers: at the top of an SRAM
+  column, where the rail ends at the macro halo and feeds the cell from one
+  side, and in the band, where about 1 mV sits in one M2-to-M5 stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD / VSS (mV)
+     - M5 / M3 tracks taken
+   * - as routed
+     - 8.50 / 8.60
+     - 14.3% / 0.7%
+   * - and M3 straps midway between the M5 straps
+     - 8.49 / 8.57
+     - 14.3% / 4.0%
+   * - and three wide M5 pairs over the table SRAM
+     - 2.33 / 2.48
+     - 18.8% / 4.0%
+
+The last grid reaches 0.33% and 0.35% in this estimate, but its global
+route overflowed by 142 (117 on M5) against none, and it has not been
+checked for DRC or by sign-off. It is not adopted. Moving the table SRAM
+so that an M6 pair crosses its middle would likely remove most of its drop
+without the wide straps; that has not been tried.

@@ -77,7 +77,35 @@ pin rows. The floorplan now fences each link in the spine, level with its
 engine's pins (16 um by 88 um, the outer link next to the spine's edge),
 so that the outer links cross the inner bands on straight M6 wires.
 
+Run on the new engine views
+---------------------------
+
+The top was then built again in its own build folder on the fourth routed
+engine's views (closed abstract, three corners), with the link regions.
+The first try stopped in legalization, one flop 30 nm outside its region::
+
+    [WARNING DPL-0008] Region placement check failed (1).
+     u_link_3.u_status.q\[1\]$_SDFF_PN0_
+
+so the regions now lie on the site grid. The second stopped in the clock
+tree, where the legalizer could not place the tree's buffers inside the
+exclusive regions (``DPL-0036``, ``clkload*``), so the regions now come
+off before the tree. The third reached::
+
+    [INFO FLW-0927] Removed 8 link regions before the clock tree.
+    [INFO RSZ-0032] Inserted 1685 hold buffers.
+    worst slack max -33.73
+    worst slack min 14.46
+
+Hold repair needed 1,685 buffers, against 6,308 with the links placed
+freely. The setup misses are all on test ports under the flow SDC:
+``scan_en`` into ``u_engine_6`` (-36.1 ps, held by case analysis in every
+sign-off mode) and a few ``scan_out`` ports (-27.8 ps and less).
+
+GLOBAL_ROUTE_RESULT
+
 Not run or not checked
 ----------------------
 
-Detailed routing was not started on any of these databases.
+Detailed routing was not started on any of these databases, and no
+sign-off check ran on the top.

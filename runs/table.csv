@@ -31,3 +31,5 @@ ldpc_engine_route,ldpc_engine,global_route,11.1,0,,0,,,,
 ldpc_engine_route,ldpc_engine,final,-69.5,-685,-1.1,0,0,16280,57.0,canceller net of 124 loads routed at 474 ps slew
 ldpc_top_route,ldpc_top,cts,5.2,0,13.8,,,,,in_ pin stage loads on in_ready; previous engine views; 6308 hold buffers
 ldpc_top_route,ldpc_top,global_route,,,,12207,,,,engine abstract closed below M6; link stages placed freely
+ldpc_top_route,ldpc_top,cts,-33.7,,14.5,,,,,fourth engine's views; link regions; 1685 hold buffers
+ldpc_top_route,ldpc_top,global_route,,,,37028,,,,three congestion iterations; over the inner engines' bands

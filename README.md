@@ -19,8 +19,8 @@ The design is not signed off. RTL, reference model and testbench are complete at
 | engine routing DRC | 0 | 0 | `runs/ldpc_engine_signoff.rst`, second run |
 | engine static IR drop at virus power | 0.4% | 1.21% VDD, 1.22% VSS (listed miss) | `runs/ldpc_engine_signoff.rst`, second run |
 | engine power on the workload | | 81.6 mW | `runs/ldpc_engine_signoff.rst`, second run |
-| top after the clock tree, previous engine views | 0 ps | +5.2 ps setup, +13.8 ps hold | `runs/ldpc_top_route.rst` |
-| top global route | no overflow | 12,207 (listed miss, before the link regions) | `runs/ldpc_top_route.rst` |
+| top after the clock tree, new engine views | 0 ps | -33.7 ps setup on test ports under the flow SDC, +14.5 ps hold | `runs/ldpc_top_route.rst` |
+| top global route | no overflow | 37,028 on the new engine views (listed miss) | `runs/ldpc_top_route.rst` |
 | top static IR drop | 2.0% | not run (floorplan estimate 1.7%) | `runs/ldpc_top_floorplan.rst` |
 | cycles per codeword (`bench_codeword_cycles`) | 44,000 | 24,629 | bench `+test=workload` |
 | user data per engine | 0.2 Gb/s | 0.35 Gb/s | bench `+test=workload` |

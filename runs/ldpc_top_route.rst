@@ -102,7 +102,24 @@ freely. The setup misses are all on test ports under the flow SDC:
 ``scan_en`` into ``u_engine_6`` (-36.1 ps, held by case analysis in every
 sign-off mode) and a few ``scan_out`` ports (-27.8 ps and less).
 
-GLOBAL_ROUTE_RESULT
+The flow's global route of that tree was still in its overflow iterations
+after 30 minutes and was stopped. A global route in a session of its own
+with three congestion iterations read::
+
+    M2             2025351        328035           16.20%             4 /  0 / 2059
+    M4             1891160        275888           14.59%             6 /  0 / 1836
+    M5             1805137        182231           10.10%             1 /  6 / 3951
+    M6             2548482        337390           13.24%            10 /  1 / 17798
+    M7             2872760        169657            5.91%             1 /  7 / 11258
+    Total         13595967       1754122           12.90%            23 / 16 / 37028
+
+The regions made it worse, not better (37,028 against 12,207). The
+overflow still sits over the bands of the inner engines, most on the east
+side (engines 4 and 5: 19,581 of it), vertical as much as horizontal, and
+in the central channel (2,593). The M6 resource also fell by 9% against
+the trial run, so the new abstract blocks more of M6 than the old one. The
+cause has not been found yet: the next step is to map the M6 capacity that
+the abstract leaves in the bands and the nets that climb to M7 there.
 
 Not run or not checked
 ----------------------

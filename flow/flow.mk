@@ -6,6 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 ENGINE_CONFIG = $(PROJECT_ROOT)/flow/ldpc_engine/config.mk
 ENGINE_BUILD ?= $(PROJECT_ROOT)/build/flow/ldpc_engine
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/ldpc_engine/base
+# The ECO variant holds the engine as it is handed off.
+ENGINE_ECO_RESULTS = $(ENGINE_BUILD)/results/asap7/ldpc_engine/eco
 ENGINE_LOGS = $(ENGINE_BUILD)/logs/asap7/ldpc_engine/base
 ENGINE_STAMPS = $(ENGINE_BUILD)/stamps
 ENGINE_THREADS ?= 8
@@ -33,6 +35,7 @@ ENGINE_PLACE_INPUTS = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT
 ENGINE_CTS_INPUTS = $(PROJECT_ROOT)/flow/common/pre_cts.tcl $(PROJECT_ROOT)/flow/common/post_cts.tcl
 ENGINE_ROUTE_INPUTS =
 ENGINE_FINAL_INPUTS =
+ENGINE_ECO_INPUTS = $(PROJECT_ROOT)/flow/ldpc_engine/eco.tcl
 ENGINE_ABSTRACT_INPUTS = $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/common/abstract_obs.py
 
 # Content stamps
@@ -66,10 +69,15 @@ ENGINE_cts_RUN = $(ORFS_ENGINE) do-cts
 # Detailed routing took 18 GB with eight threads, so it runs on four.
 ENGINE_route_RUN = $(ORFS_ENGINE) do-route NUM_CORES=$(ENGINE_ROUTE_THREADS)
 ENGINE_final_RUN = $(ORFS_ENGINE) do-finish do-gds
+# ECO on the routed database, then the flow's final report and GDS on it.
+ENGINE_eco_RUN = mkdir -p $(ENGINE_ECO_RESULTS) && \
+  $(ORFS_ENGINE) FLOW_VARIANT=eco NUM_CORES=$(ENGINE_ROUTE_THREADS) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/ldpc_engine/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+  $(ORFS_ENGINE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Views for the top, one corner a session: with both corners loaded the
 # fast view would get the slow clock-to-output.
-ENGINE_ABSTRACT_RUN = $(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl
+ENGINE_ABSTRACT_RUN = $(ORFS_ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl
 # The typical view serves the top's power run.
 ENGINE_abstract_RUN = $(ENGINE_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
   $(ENGINE_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
@@ -82,7 +90,8 @@ $(eval $(call engine_stage,place,floorplan,$(ENGINE_PLACE_INPUTS),3_place.odb))
 $(eval $(call engine_stage,cts,place,$(ENGINE_CTS_INPUTS),4_cts.odb))
 $(eval $(call engine_stage,route,cts,$(ENGINE_ROUTE_INPUTS),5_route.odb))
 $(eval $(call engine_stage,final,route,$(ENGINE_FINAL_INPUTS),6_final.odb))
-$(eval $(call engine_stage,abstract,final,$(ENGINE_ABSTRACT_INPUTS),ldpc_engine.lef))
+$(eval $(call engine_stage,eco,final,$(ENGINE_ECO_INPUTS),../eco/6_final.odb))
+$(eval $(call engine_stage,abstract,eco,$(ENGINE_ABSTRACT_INPUTS),../eco/ldpc_engine.lef))
 
 .PHONY: FORCE
 FORCE:

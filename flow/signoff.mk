@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?= --record
 .PHONY: handoff
 handoff: engine-abstract top-final
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ldpc_engine $(HANDOFF)/ldpc_top
-	cp $(addprefix $(ENGINE_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc \
+	cp $(addprefix $(ENGINE_ECO_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc \
 	  ldpc_engine.lef ldpc_engine_slow.lib ldpc_engine_typ.lib ldpc_engine_fast.lib) $(HANDOFF)/ldpc_engine/
 	cp $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ldpc_top/
 	cp $(PROJECT_ROOT)/constraints/ldpc_engine_*.sdc $(HANDOFF)/ldpc_engine/
@@ -27,7 +27,7 @@ SIGNOFF_STEPS = \
   "signoff run signoff/ldpc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)" \
   "$(MAKE) --no-print-directory fourstate" \
   "$(MAKE) --no-print-directory scan-sim" \
-  "$(MAKE) --no-print-directory scan-sim SCAN_TOP=ldpc_top SCAN_NETLIST='$(TOP_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.v'" \
+  "$(MAKE) --no-print-directory scan-sim SCAN_TOP=ldpc_top SCAN_NETLIST='$(TOP_RESULTS)/6_final.v $(ENGINE_ECO_RESULTS)/6_final.v'" \
   "$(MAKE) --no-print-directory own-all LEVEL=engine" \
   "$(MAKE) --no-print-directory own-all LEVEL=top"
 

@@ -13,7 +13,7 @@ TOP_RTL ?= $(PROJECT_ROOT)/rtl/ldpc_pkg.sv \
            $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
            $(sort $(wildcard $(PROJECT_ROOT)/rtl/engine/*.sv)) \
            $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ldpc_engine/results/asap7/ldpc_engine/base
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ldpc_engine/results/asap7/ldpc_engine/eco
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list
 # goes on the command line. DFFHQx4 has no scan twin.
@@ -28,12 +28,13 @@ TOP_ENGINE_VIEWS = $(wildcard $(ENGINE_VIEWS)/ldpc_engine.lef $(ENGINE_VIEWS)/ld
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) $(PROJECT_ROOT)/flow/top.mk $(PROJECT_ROOT)/flow/common/settings.mk \
   $(PROJECT_ROOT)/flow/common/parasitics.tcl $(TOP_RTL) $(PROJECT_ROOT)/constraints/ldpc_top.sdc \
   $(TOP_ENGINE_VIEWS)
-TOP_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,engines.tcl pins.tcl pdn.tcl pdn_done.tcl bumps.tcl scan_swap.tcl) \
+TOP_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,engines.tcl pins.tcl pdn.tcl pdn_done.tcl bumps.tcl scan_swap.tcl fastroute.tcl) \
   $(PROJECT_ROOT)/flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/place_repair.tcl \
+TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/place_repair.tcl $(PROJECT_ROOT)/flow/ldpc_top/link_nets.tcl \
+  $(PROJECT_ROOT)/flow/ldpc_top/post_global_place.tcl \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT)/flow/common/post_place.tcl
 TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,pre_cts.tcl post_cts.tcl engine_clock.tcl)
-TOP_GRT_INPUTS =
+TOP_GRT_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/fastroute.tcl
 TOP_ROUTE_INPUTS =
 TOP_FINAL_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/upper_layer_rc.tcl
 

@@ -117,9 +117,78 @@ The regions made it worse, not better (37,028 against 12,207). The
 overflow still sits over the bands of the inner engines, most on the east
 side (engines 4 and 5: 19,581 of it), vertical as much as horizontal, and
 in the central channel (2,593). The M6 resource also fell by 9% against
-the trial run, so the new abstract blocks more of M6 than the old one. The
-cause has not been found yet: the next step is to map the M6 capacity that
-the abstract leaves in the bands and the nets that climb to M7 there.
+the trial run. That loss lies over the SRAM columns, not in the bands:
+both abstracts leave M6 in the bands open but for the supply pairs.
+
+Cause of the band overflow
+--------------------------
+
+The congestion report names the nets in each gcell. Over the band of
+engine 5 most of them ran from the link stage of engine 7 in the spine to
+a repair buffer in the central channel and on to engine 7's pins, so they
+crossed the band diagonally::
+
+    net7460: u_link_7.g_result[0].u_stage.out_data[88]/D (379,179)
+             place7461/Y (BUFx3, 445,221)
+
+Placement repair, with a wire length limit of 120 um, had split the outer
+links' nets of about 150 um halfway, over the inner engine, and the
+legalizer had put the repeaters on the nearest rows, in the channel. A
+first fix moved those repeaters back to the spine after repair. It made
+things worse (57,038): the moves left buffer chains with ends far apart,
+and the placer had gathered the link stages near the channel, well away
+from their pins.
+
+The link nets are now handled after global placement, before any repair
+(``flow/ldpc_top/link_nets.tcl``). Each net from an engine pin to a few
+cells is kept from buffering, and its cells, with the buffers and
+inverters up to three cells behind or ahead of them, move level with the
+pin into the engine's link region. A net from an engine pin straight to a
+port gets one buffer there. The same runs also showed the band's real
+capacity in the global router: 3 M6 wires to a 0.57 um gcell, where the
+pins of ``ld_data`` stand 0.192 um apart (5.2 wires per um). With the
+platform's 25% reserve M6 could not carry the outer engines' load data
+across the band; without it, 4 wires to a gcell fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (three congestion iterations unless noted)
+     - M6
+     - M7
+     - total overflow
+   * - link regions, fourth engine's views
+     - 17,798
+     - 11,258
+     - 37,028
+   * - repeaters moved back to the spine after repair
+     - 38,224
+     - 8,494
+     - 57,038
+   * - same, M6 without reserve, one iteration
+     - 18,290
+     - 2,795
+     - 32,016
+   * - link nets placed level with their pins before repair
+     - 10,244
+     - 1,468
+     - 16,278
+   * - same, M6 without reserve
+     - 4,421
+     - 1,291
+     - 8,156
+
+In the last run the west side was nearly clear. What was left sat within
+50 um east of the spine around the central channel, where the collector's
+CRC logic had spread from the spine into the channel over engines 4 and 5,
+across the outer engines' load data. The first 30 um of the channel on
+either side of the spine are now kept from the global placer.
+
+After the tree the link nets' flops missed hold by up to 15.8 ps (the
+link counters of engines 2 and 4), since nets kept from buffering take no
+hold buffer. The nets that an engine drives are released before the
+repair after the tree, so that hold buffers go next to their flops in the
+spine.
 
 Not run or not checked
 ----------------------

@@ -5,8 +5,8 @@ design = "designs/ldpc_engine.json"
 
 [files]
 synth = "build/flow/ldpc_engine/results/asap7/ldpc_engine/base/1_2_yosys.v"
-odb = "build/flow/ldpc_engine/results/asap7/ldpc_engine/base/6_final.odb"
-gds = "build/flow/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds"
+odb = "build/flow/ldpc_engine/results/asap7/ldpc_engine/eco/6_final.odb"
+gds = "build/flow/ldpc_engine/results/asap7/ldpc_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"

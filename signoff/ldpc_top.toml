@@ -4,7 +4,7 @@ include = ["signoff/ldpc_top.limits.toml", "signoff/ldpc_top.bumps.toml"]
 design = "designs/ldpc_top.json"
 
 [vars]
-engine_views = "build/flow/ldpc_engine/results/asap7/ldpc_engine/base"
+engine_views = "build/flow/ldpc_engine/results/asap7/ldpc_engine/eco"
 
 [files]
 synth = "build/flow/ldpc_top/results/asap7/ldpc_top/base/1_2_yosys.v"

@@ -22,7 +22,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/ldpc_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # Engine views
-ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ldpc_engine/results/asap7/ldpc_engine/base
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ldpc_engine/results/asap7/ldpc_engine/eco
 export ENGINE_LEF ?= $(ENGINE_VIEWS)/ldpc_engine.lef
 export ENGINE_SLOW_LIB ?= $(ENGINE_VIEWS)/ldpc_engine_slow.lib
 export ENGINE_FAST_LIB ?= $(ENGINE_VIEWS)/ldpc_engine_fast.lib
@@ -69,7 +69,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 # The top's flops form chains 256 to 275. Chains 0 to 255 run inside the
 # engines and reach their ports through the RTL. A chain must not end on the
 # first stage of the register port's toggle synchronizers.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = 20
 export SCAN_FIRST_CHAIN = 256
 export SCAN_MAX_LENGTH = 250
@@ -83,6 +83,13 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # Routing
 export MAX_ROUTING_LAYER = M7
+# The floorplan reads the layer settings for the placer, and global
+# routing reads them again.
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# A few hundred gcells of overflow are left to the detailed router, which
+# has every M6 track, and each run's figure stands in its record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/upper_layer_rc.tcl

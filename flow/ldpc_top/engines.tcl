@@ -118,3 +118,4 @@ dict for {number place} $positions {
   utl::info FLW 926 [format "link %d: %d cells in %.1f to %.1f x %.1f to %.1f um" \
     $number $members $x0 [expr {$x0 + $region_width}] $y0 [expr {$y0 + $pin_span}]]
 }
+

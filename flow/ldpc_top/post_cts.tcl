@@ -9,6 +9,25 @@ source $::env(TOP_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] engine_clock.tcl]
 
+# Engine outputs free for hold repair
+# The link nets were kept from buffering through placement. Nets driven by
+# an engine need hold buffers at their flops (-15.8 ps on the link
+# counters after the tree), which stand in the spine next to the load.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ldpc_engine"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$iterm isOutputSignal]} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+}
+utl::info FLW 935 "Released $released engine output nets for repair."
+
 # Repair
 # The tree builder puts the link stages' clock gates on the engines' macro
 # tree, so a gated stage is clocked up to 220 ps after the stage before it.

@@ -181,8 +181,10 @@ across the band; without it, 4 wires to a gcell fit.
 In the last run the west side was nearly clear. What was left sat within
 50 um east of the spine around the central channel, where the collector's
 CRC logic had spread from the spine into the channel over engines 4 and 5,
-across the outer engines' load data. The first 30 um of the channel on
-either side of the spine are now kept from the global placer.
+across the outer engines' load data. A blockage over the first 30 um of
+the channel on either side of the spine was tried, hard and then soft; in
+both runs global placement stalled at an overflow of about 0.29 and the
+first stopped with ``GPL-0305`` (diverged), so it was dropped.
 
 After the tree the link nets' flops missed hold by up to 15.8 ps (the
 link counters of engines 2 and 4), since nets kept from buffering take no

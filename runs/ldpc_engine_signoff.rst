@@ -72,3 +72,45 @@ SS (limit 0.32 ns), 87 to 92 pins in every mode. They stand in
 The drop fell from 57% to 1.21%, the same as the flow's own estimate for
 this grid (``runs/ldpc_engine_grid.rst``), and its worst point is now the
 table SRAM. It is still three times the engine's 0.4%.
+
+Third whole run, after the ECO
+------------------------------
+
+The third whole run (four threads, 38 minutes, with ``--record``) judged
+the ECO of ``runs/ldpc_engine_eco.rst`` (FLOW_VARIANT ``eco``). Setup and
+slew now pass in every mode and corner; the only failures were the
+pending rows of those two misses, which nothing failed under any more::
+
+    FAIL  slack        fail pending/setup/func/SS: nothing fails under the pending row ldpc_engine:slack:setup/func/SS: remove the row
+    FAIL  electrical   fail pending/slew/func/SS: nothing fails under the pending row ldpc_engine:electrical:slew/func/SS: remove the row
+    OPEN  ir           fail drop/VDD: 1.2107 % (at most 0.4), 8.48 mV at u_table.u_macro (108.511, 127.824)
+                       fail drop/VSS: 1.2244 % (at most 0.4), 8.57 mV at u_table.u_macro (108.511, 127.44)
+
+Those rows are gone, so the IR drop is the engine's one open item. The
+other 24 checks passed, gatesim with the BIST run on the ECO netlist among
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - setup, SS (func and mbist)
+     - -69.5 ps
+     - +11.1 ps
+   * - hold, FF
+     - +2.8 ps
+     - +6.4 ps
+   * - slew misses
+     - 87 to 92 pins
+     - none
+   * - clock skew
+     -
+     - 64.3 ps
+   * - IR drop VDD / VSS
+     - 1.21% / 1.22%
+     - 1.21% / 1.22%
+   * - power
+     - 81.6 mW
+     - 81.6 mW

@@ -8,6 +8,8 @@ TOP_BUILD ?= $(PROJECT_ROOT)/build/flow/ldpc_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/ldpc_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_THREADS ?= 4
+# Detailed routing runs on eight threads.
+TOP_ROUTE_THREADS ?= 8
 TOP_RTL ?= $(PROJECT_ROOT)/rtl/ldpc_pkg.sv \
            $(wildcard $(PROJECT_ROOT)/rtl/ldpc_code_pkg.sv) \
            $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
@@ -34,7 +36,7 @@ TOP_PLACE_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/place_repair.tcl $(PROJECT_ROOT
   $(PROJECT_ROOT)/flow/ldpc_top/post_global_place.tcl \
   $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT)/flow/common/post_place.tcl
 TOP_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/ldpc_top/,pre_cts.tcl post_cts.tcl engine_clock.tcl)
-TOP_GRT_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/fastroute.tcl
+TOP_GRT_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/fastroute.tcl $(PROJECT_ROOT)/flow/ldpc_top/global_route.tcl
 TOP_ROUTE_INPUTS =
 TOP_FINAL_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/upper_layer_rc.tcl
 
@@ -62,8 +64,8 @@ TOP_synth_STEPS = do-yosys-canonicalize do-yosys do-1_synth
 TOP_floorplan_STEPS = do-floorplan
 TOP_place_STEPS = do-place
 TOP_cts_STEPS = do-cts
-TOP_grt_STEPS = do-5_1_grt
-TOP_route_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+TOP_grt_STEPS = run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ldpc_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+TOP_route_STEPS = do-5_2_route NUM_CORES=$(TOP_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
 TOP_final_STEPS = do-finish do-gds
 
 $(eval $(call top_stage,synth,,$(TOP_SYNTH_INPUTS),1_synth.odb))

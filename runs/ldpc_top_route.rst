@@ -192,6 +192,29 @@ hold buffer. The nets that an engine drives are released before the
 repair after the tree, so that hold buffers go next to their flops in the
 spine.
 
+Final build on the ECO engine's views
+-------------------------------------
+
+The top was then built from synthesis in its own folder on the views of
+the engine ECO (``runs/ldpc_engine_eco.rst``), with the link nets placed
+before repair and M6 without reserve::
+
+    [INFO FLW-0934] Link nets: 3123 kept from buffering (3786 cells level with their pins, 3519 of them new to the link regions), 0 buffered at the spine's edge, 37 left to repair.
+    [INFO FLW-0935] Released 1512 engine output nets for repair.
+    [INFO RSZ-0032] Inserted 4506 hold buffers.
+    worst slack max 6.93
+    worst slack min 13.84
+
+Global routing with ten congestion iterations left 2,412 gcells of
+overflow (M6 and M7 most). The flow's stage then repaired 244 slew misses
+on global-route parasitics and routed the changed nets again
+incrementally; that step accepts no overflow, ran 50 minutes on one
+thread and stopped with ``GRT-0232``. The top now routes globally in a
+script of its own (``flow/ldpc_top/global_route.tcl``) that keeps the
+overflow for the detailed router and does no repair. On global-route
+parasitics that database read -90.4 ps setup and -13.1 ps hold under the
+flow SDC, unrepaired.
+
 Not run or not checked
 ----------------------
 

@@ -83,13 +83,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # Routing
 export MAX_ROUTING_LAYER = M7
-# The floorplan reads the layer settings for the placer, and global
-# routing reads them again.
+# The floorplan reads the layer settings for the placer, and the top's own
+# global route script reads them again.
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-# A few hundred gcells of overflow are left to the detailed router, which
-# has every M6 track, and each run's figure stands in its record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/upper_layer_rc.tcl

@@ -33,3 +33,12 @@ ldpc_top_route,ldpc_top,cts,5.2,0,13.8,,,,,in_ pin stage loads on in_ready; prev
 ldpc_top_route,ldpc_top,global_route,,,,12207,,,,engine abstract closed below M6; link stages placed freely
 ldpc_top_route,ldpc_top,cts,-33.7,,14.5,,,,,fourth engine's views; link regions; 1685 hold buffers
 ldpc_top_route,ldpc_top,global_route,,,,37028,,,,three congestion iterations; over the inner engines' bands
+ldpc_engine_eco,ldpc_engine,final,-87.7,-1216,,0,,,,ECO round 1: repair_design on the routed database; 95 slew misses left
+ldpc_engine_eco,ldpc_engine,final,-31.0,-355,,0,0,,,ECO round 2: fanout limit on the one slew net; nine buffers in a row
+ldpc_engine_eco,ldpc_engine,final,21.3,0,7.9,0,0,16281,57.0,ECO round 3: slew net split into six clusters by place
+ldpc_engine_signoff,ldpc_engine,signoff,11.1,,6.4,,0,16281,57.0,third whole sign-off run on the ECO; IR drop 1.22% open
+ldpc_top_route,ldpc_top,global_route,,,,57038,,,,repeaters moved back to the spine after repair
+ldpc_top_route,ldpc_top,global_route,,,,16278,,,,link nets placed level with their pins before repair
+ldpc_top_route,ldpc_top,global_route,,,,8156,,,,same with M6 without routing reserve
+ldpc_top_route,ldpc_top,cts,6.9,,13.8,,,,,final build on the ECO engine views; 4506 hold buffers
+ldpc_top_route,ldpc_top,global_route,-90.4,,-13.1,2412,,,,final build; ten congestion iterations; no repair after global route

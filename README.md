@@ -8,39 +8,46 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off. RTL, reference model and testbench are complete at full size. The engine is routed to GDS and its second whole `signoff run` passes 23 checks; setup, slew (both on one canceller net) and IR drop are open (`runs/ldpc_engine_signoff.rst`). The top has been taken to its clock tree and global route in trial runs only (`runs/ldpc_top_route.rst`); it has not been routed in detail, and its whole `signoff run` has not been made.
+The design is not signed off. RTL, reference model and testbench are complete at full size, and the RTL is frozen at commit 5f9a5a6 (see below). The engine is routed to GDS, taken through an ECO on its routed database, and its third whole `signoff run` passes every check but IR drop (`runs/ldpc_engine_signoff.rst`). The top has been built from synthesis on the ECO engine's views through global route, and its detailed route is the stage in progress (`runs/ldpc_top_route.rst`); its GDS and whole `signoff run` are not made yet.
+
+![routed engine](runs/ldpc_engine_routed.png)
+
+The routed engine after the ECO (flow's final picture).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| engine setup, routed, every mode, SS | 0 ps | -69.5 ps (listed miss) | `runs/ldpc_engine_signoff.rst`, second run |
-| engine hold, routed, every mode, FF | 0 ps | +2.8 ps | `runs/ldpc_engine_signoff.rst`, second run |
-| engine slew | 320 ps | 87 to 92 pins up to 569 ps (listed miss) | `runs/ldpc_engine_signoff.rst`, second run |
-| engine placed at SS | WNS >= -47 ps | 0 ps (WNS 0) | `runs/ldpc_engine_route.rst`, fourth run |
-| engine routing DRC | 0 | 0 | `runs/ldpc_engine_signoff.rst`, second run |
-| engine static IR drop at virus power | 0.4% | 1.21% VDD, 1.22% VSS (listed miss) | `runs/ldpc_engine_signoff.rst`, second run |
-| engine power on the workload | | 81.6 mW | `runs/ldpc_engine_signoff.rst`, second run |
-| top after the clock tree, new engine views | 0 ps | -33.7 ps setup on test ports under the flow SDC, +14.5 ps hold | `runs/ldpc_top_route.rst` |
-| top global route | no overflow | 37,028 on the new engine views (listed miss) | `runs/ldpc_top_route.rst` |
+| engine setup, routed, every mode, SS | 0 ps | +11.1 ps | `runs/ldpc_engine_signoff.rst`, third run |
+| engine hold, routed, every mode, FF | 0 ps | +6.4 ps | `runs/ldpc_engine_signoff.rst`, third run |
+| engine slew | 320 ps | no pin over | `runs/ldpc_engine_signoff.rst`, third run |
+| engine routing DRC | 0 | 0 | `runs/ldpc_engine_signoff.rst`, third run |
+| engine static IR drop at virus power | 0.4% | 1.21% VDD, 1.22% VSS (listed miss) | `runs/ldpc_engine_signoff.rst`, third run |
+| engine power on the workload | | 81.6 mW | `runs/ldpc_engine_signoff.rst`, third run |
+| engine skew, extracted | 80 ps | 65.3 ps slow, 59.1 ps fast | `make own-skew`, ECO engine |
+| SLVT share, engine | 28% | 10.3% | `make own-vt`, ECO engine |
+| engine utilization | 54% | 57.0% routed (within 3 points) | `make own-util`, ECO engine |
+| engine flat timing, extracted, every mode | 0 ps | +10.0 ps setup, +6.4 ps hold | `make own-flat`, ECO engine |
+| engine cells | 48,000 (synthesis 1.5 times) | 42,203 synthesized | `runs/ldpc_engine_signoff.rst`, third run |
+| top after the clock tree | 0 ps | +6.9 ps setup, +13.8 ps hold (flow SDC) | `runs/ldpc_top_route.rst`, final build |
+| top global route | no overflow | 2,412 (listed miss, left to the detailed router) | `runs/ldpc_top_route.rst`, final build |
+| top floorplan check | every target | all but the central channel, 12.024 um against 12 (listed miss) | `scripts/check_floorplan_top.tcl`, final build |
 | top static IR drop | 2.0% | not run (floorplan estimate 1.7%) | `runs/ldpc_top_floorplan.rst` |
-| cycles per codeword (`bench_codeword_cycles`) | 44,000 | 24,629 | bench `+test=workload` |
+| cycles per codeword (`bench_codeword_cycles`) | 44,000 | 24,629 | `runs/ldpc_engine_signoff.rst`, third run |
 | user data per engine | 0.2 Gb/s | 0.35 Gb/s | bench `+test=workload` |
-| engine utilization | 54% | 55% placed, 57% routed | `runs/ldpc_engine_route.rst`, fourth run |
-| engine cells | 48,000 (synthesis 1.5 times) | 42,203 synthesized | `runs/ldpc_engine_signoff.rst`, second run |
 | top cells of its own | 26,000 | 13,344 synthesized | `runs/ldpc_top_place.rst` |
-| engine skew (estimated parasitics) | 80 ps | 61.7 ps slow, 49.5 ps fast (third run) | `make own-skew` |
-| SLVT share, engine | 28% | 9.9% (third run) | `make own-vt` |
-| scan chains | 250 flops | engine 181; top 247 in 20 chains, reg_clk apart (trial run) | `runs/ldpc_top_route.rst` |
-| memory BIST on the final engine netlist | pass | pass (gatesim) | `runs/ldpc_engine_signoff.rst`, second run |
+| scan chains | 250 flops | engine 181; top 247 in 20 chains, reg_clk apart | final top build |
+| memory BIST on the final engine netlist | pass | pass (gatesim) | `runs/ldpc_engine_signoff.rst`, third run |
 | virus access, posterior macros | 80% | 63.9% (listed miss) | bench `+test=virus` |
 | virus access, check-node macros | 80% | 32% (listed miss, bound by the store) | bench `+test=virus` |
-| line and branch coverage | 90% | pass | `runs/bench_mutants.rst` |
-| mutants | 26 of 30, 14 of 20 | pass at both levels | `runs/bench_mutants.rst` |
+| line and branch coverage | 90% | 98.9% lines, 98.4% branches | `runs/ldpc_engine_signoff.rst`, third run |
+| mutants | 26 of 30, 14 of 20 | 93.3%, 90.0% (engine) | `runs/ldpc_engine_signoff.rst`, third run |
 
-The engine's layout and sign-off figures come from RTL commit dcce85e (the BIST command registered beside each SRAM). The top's trial runs used RTL commit 5f9a5a6 on the third routed engine's views. Bench, coverage and mutants were measured again on commit 5f9a5a6. The skew and SLVT figures are from the third routed engine and were not measured again. Every miss stands in `signoff/pending`.
+The engine's figures come from the ECO (commit 9eecd5f) on the fourth routed run of RTL commit dcce85e; the engine RTL has not changed since. The top's final build ran on commit 6777408 with RTL commit 5f9a5a6. Every miss stands in `signoff/pending`.
 
-Closed: specification, interface, integration notes and review table; reference model with its own checks; RTL of every unit; the self-checking testbench (eleven runs, all passing); constraints for the modes `func`, `shift` and `mbist`; floorplans of both levels; engine placement, clock tree, routing and GDS with a clean route; scan chains of at most 250 flops that never mix clocks; the engine's views at three corners, one corner a session; the four-state, scan shift, SLVT, utilization, skew and flat-timing scripts; `make handoff` and `make signoff`.
+RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. Both levels were built on it, and the runs since then called for no RTL change: the engine's last misses were closed by an ECO, and the top's congestion came from placement and routing settings. Any later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Open: the engine's canceller net (setup and slew, to be split by an ECO on the routed database) and its IR drop (1.21% against 0.4%); the top on the new engine views with its link regions: global route, detailed route, GDS, IR and its whole `signoff run`; flat timing on routed parasitics of both levels; RTL freeze. `make signoff` has not been run from a clean checkout.
+Closed: specification, interface, integration notes and review table; reference model with its own checks; RTL of every unit; the self-checking testbench (eleven runs, all passing); constraints for the modes `func`, `shift` and `mbist`; floorplans of both levels; the engine's placement, clock tree, routing, ECO and GDS, with setup, hold, slew and DRC passing sign-off; scan chains of at most 250 flops that never mix clocks; the engine's views at three corners, one corner a session; the four-state, scan shift, SLVT, utilization, skew and flat-timing scripts, run on the ECO engine; coverage and mutants in CI; `make handoff` and `make signoff`.
+
+Open: the engine's IR drop (1.22% against 0.4%, worst at the table SRAM); the top's detailed route, GDS, IR and its whole `signoff run`; the own scripts at the top on routed data. `make signoff` has not been run from a clean checkout.
 
 ## Layout of the repository
 
@@ -67,7 +74,7 @@ The project needs the machine's `signoff` command (the sign-off of record; only 
 | `make ci` | the test command: model checks, four-state check, signoff's function checks, engine flow through placement with `--early` and the floorplan check, top `--early` |
 | `make bench` | the testbench on the RTL, every run |
 | `make model` | regenerates the code table and the test cases |
-| `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`, `engine-abstract`, `top-grt`) |
+| `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`, `engine-eco`, `engine-abstract`, `top-grt`, `top-route`) |
 | `make handoff` | both levels' GDS, netlist, SPEF and SDC, and the engine's LEF and Liberty, in `build/handoff` |
 | `make signoff` | builds every level, then runs `signoff run` on both and the project's own scripts |
 

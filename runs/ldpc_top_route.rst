@@ -215,6 +215,39 @@ overflow for the detailed router and does no repair. On global-route
 parasitics that database read -90.4 ps setup and -13.1 ps hold under the
 flow SDC, unrepaired.
 
+Detailed route of the final build
+---------------------------------
+
+The detailed router took that database on eight threads. Its first pass
+took 40 minutes and left 16,092 violations at 25 GB; the second pass had
+brought them to 10,693 halfway, after another 23 minutes::
+
+    [INFO DRT-0199]   Number of violations = 16092.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 50% with 10693 violations.
+
+At that pace the route would not have ended within the session, so it was
+stopped. No routed top, GDS or whole ``signoff run`` of the top exists
+yet. The violations were not sorted by kind or place, since the router
+writes its report only every fifth pass. The likely cause is the same
+crowding as in global routing: the outer engines' load data and result
+data cross the inner bands at the density of the engine's pins, and the
+router has to bring each of the 3,123 link nets down to an M4 pin 0.192 um
+from the next inside a 1.5 um strip. Spreading the engine's link pins over
+the whole band, at twice the pitch, is the change that the next engine
+build should make; it needs the engine to be built again from its
+floorplan.
+
+``signoff run --early`` on the global-route database (constraints and
+taps only) passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 8 s
+    PASS  constrained  26 of 26 items passed, 104 s
+    PASS  exceptions   3 of 3 items passed, 104 s
+    PASS  sdc          30 of 30 items passed, 104 s
+    SIGNOFF PARTIAL ldpc_top (not signed off): 5 passed
+
 Not run or not checked
 ----------------------
 

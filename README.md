@@ -8,7 +8,7 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off. RTL, reference model and testbench are complete at full size, and the RTL is frozen at commit 5f9a5a6 (see below). The engine is routed to GDS, taken through an ECO on its routed database, and its third whole `signoff run` passes every check but IR drop (`runs/ldpc_engine_signoff.rst`). The top has been built from synthesis on the ECO engine's views through global route, and its detailed route is the stage in progress (`runs/ldpc_top_route.rst`); its GDS and whole `signoff run` are not made yet.
+The design is not signed off. RTL, reference model and testbench are complete at full size, and the RTL is frozen at commit 5f9a5a6 (see below). The engine is routed to GDS, taken through an ECO on its routed database, and its third whole `signoff run` passes every check but IR drop (`runs/ldpc_engine_signoff.rst`). The top has been built from synthesis on the ECO engine's views through global route, where `signoff run --early` passes its constraints and taps. Its detailed route was started and stopped after 63 minutes at about 10,700 violations (`runs/ldpc_top_route.rst`), so the top has no GDS and no whole `signoff run` yet.
 
 ![routed engine](runs/ldpc_engine_routed.png)
 
@@ -29,6 +29,7 @@ The routed engine after the ECO (flow's final picture).
 | engine cells | 48,000 (synthesis 1.5 times) | 42,203 synthesized | `runs/ldpc_engine_signoff.rst`, third run |
 | top after the clock tree | 0 ps | +6.9 ps setup, +13.8 ps hold (flow SDC) | `runs/ldpc_top_route.rst`, final build |
 | top global route | no overflow | 2,412 (listed miss, left to the detailed router) | `runs/ldpc_top_route.rst`, final build |
+| top detailed route | 0 violations | 16,092 after the first pass, stopped in the second (listed miss) | `runs/ldpc_top_route.rst`, final build |
 | top floorplan check | every target | all but the central channel, 12.024 um against 12 (listed miss) | `scripts/check_floorplan_top.tcl`, final build |
 | top static IR drop | 2.0% | not run (floorplan estimate 1.7%) | `runs/ldpc_top_floorplan.rst` |
 | cycles per codeword (`bench_codeword_cycles`) | 44,000 | 24,629 | `runs/ldpc_engine_signoff.rst`, third run |
@@ -47,7 +48,7 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 Closed: specification, interface, integration notes and review table; reference model with its own checks; RTL of every unit; the self-checking testbench (eleven runs, all passing); constraints for the modes `func`, `shift` and `mbist`; floorplans of both levels; the engine's placement, clock tree, routing, ECO and GDS, with setup, hold, slew and DRC passing sign-off; scan chains of at most 250 flops that never mix clocks; the engine's views at three corners, one corner a session; the four-state, scan shift, SLVT, utilization, skew and flat-timing scripts, run on the ECO engine; coverage and mutants in CI; `make handoff` and `make signoff`.
 
-Open: the engine's IR drop (1.22% against 0.4%, worst at the table SRAM); the top's detailed route, GDS, IR and its whole `signoff run`; the own scripts at the top on routed data. `make signoff` has not been run from a clean checkout.
+Open: the engine's IR drop (1.22% against 0.4%, worst at the table SRAM); the top's detailed route, which needs the engine's link pins spread over the band (an engine build from its floorplan), then the top's GDS, IR and whole `signoff run`; the own scripts at the top on routed data. `make signoff` has not been run from a clean checkout.
 
 ## Layout of the repository
 

@@ -42,7 +42,7 @@ The routed engine after the ECO (flow's final picture).
 | line and branch coverage | 90% | 98.9% lines, 98.4% branches | `runs/ldpc_engine_signoff.rst`, third run |
 | mutants | 26 of 30, 14 of 20 | 93.3%, 90.0% (engine) | `runs/ldpc_engine_signoff.rst`, third run |
 
-The engine's figures come from the ECO (commit 9eecd5f) on the fourth routed run of RTL commit dcce85e; the engine RTL has not changed since. The top's final build ran on commit 6777408 with RTL commit 5f9a5a6. Every miss stands in `signoff/pending`.
+The engine's figures come from the ECO (commit 9eecd5f) on the fourth routed run of RTL commit dcce85e; the engine RTL has not changed since. The top's final build ran on commit 6777408 with RTL commit 5f9a5a6. Every miss stands in `signoff/pending`. A clean clone of commit f90c5f7 passed `.ci/run` in 32 minutes on this machine.
 
 RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. Both levels were built on it, and the runs since then called for no RTL change: the engine's last misses were closed by an ECO, and the top's congestion came from placement and routing settings. Any later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 

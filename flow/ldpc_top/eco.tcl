@@ -19,7 +19,17 @@ if {![file exists $spef]} {
   utl::error FLW 1001 "ECO: no extracted parasitics at $spef"
 }
 remove_fillers
+# The incremental global route counts the tracks at their full capacity.
+# With the flow's 25% reserve, the gcells of the south edge's M7 pins
+# between the straps have no M7 capacity left, so the nets of the moved pins
+# overflowed at every setting and FastRoute's maze rounds did not end (52
+# minutes on the top of commit 1f66b41, and 24 with -allow_congestion and 5
+# rounds). On the same database with no reserve, the 1,110 nets that the ECO
+# leaves to the global router routed with no overflow in 293 s, and none of
+# their guides crosses an engine below M6. The routed wires around them stay
+# as they are; the reserve was there for a route from scratch.
 source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
@@ -349,7 +359,7 @@ if {$changed_insts == 0} {
   utl::error FLW 1008 "ECO: the repair changed nothing."
 }
 
-global_route -end_incremental
+global_route -end_incremental -verbose
 
 # ECO_STOP_BEFORE_ROUTE=1 ends the run here with the repaired database, for
 # trials beside a running detailed route.

@@ -31,6 +31,30 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -start_incremental
+set block [ord::get_db_block]
+
+# The out_ stage's clock gate
+# The out_ stage's gate stands in the spine and drives the first buffer of
+# its branch along the central channel. As an ICGx2 it drove that wire
+# (21 fF) with 174 ps of slew and 83 ps of delay at the slow corner, so the
+# out_ stage launched 35 ps after the register that the output budget is
+# measured from, and out_first missed setup by 45 ps on the routed top of
+# commit cd3442b. With the gate as an ICGx8DC, a timing trial on that
+# database read out_first at +2.7 ps (-9.1 ps as an ICGx4), with the other
+# ports as before. The gate is resized ahead of repair, so that setup and
+# hold repair see the new clock, and its nets are routed again. It is
+# resized ahead of the placement estimate too, which refuses edits made
+# after it (EST-0104).
+set resized_gates {}
+foreach {name master} {u_output_stage.g_gated.u_gate.u_icg ICGx8DC_ASAP7_75t_R} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1023 "ECO: no clock gate $name"
+  }
+  replace_cell $name $master
+  lappend resized_gates $inst
+}
+utl::info FLW 1024 "ECO: [llength $resized_gates] clock gates resized."
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -157,7 +181,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_gates} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -337,9 +361,20 @@ foreach net [$block getNets] {
 foreach net $pin_nets {
   dict set touched [$net getName] $net
 }
+# The resized gates' nets are routed again, and only they may be clock nets.
+set gate_nets {}
+foreach inst $resized_gates {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend gate_nets [$net getName]
+      dict set touched [$net getName] $net
+    }
+  }
+}
 set clock_nets {}
 dict for {name net} $touched {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && $name ni $gate_nets} {
     lappend clock_nets $name
   }
 }
@@ -415,14 +450,22 @@ proc route_touched {block droute_args} {
     utl::warn FLW 1012 "ECO: $pin_name had no access point; $removed wires of $inst_name are routed again (attempt $attempt)."
   }
 }
+# On this top the router takes up every net again, not only the touched
+# ones: on the build of commit cd3442b its track assignment took all nets
+# and its first pass left 13,593 markers (11,089 in the route stage's first
+# pass), so each call is a whole detailed route of about 70 minutes on 12
+# threads. The database is written after it, ahead of the rounds below.
 route_touched $block $droute_args
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
 # Markers left by the route
 # The signal nets that the report names are taken up and routed again, at
-# most three times. Markers left after that are listed and the flow goes on,
-# as the top's own route stage does with its capped passes.
+# most ECO_ROUTE_ROUNDS times (none by default, since each round is a whole
+# detailed route here). Markers left are listed and the flow goes on, as the
+# top's own route stage does with its capped passes.
+set route_rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 0}]
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $route_rounds} {incr round} {
   set handle [open $drc_report]
   set text [read $handle]
   close $handle
@@ -458,7 +501,9 @@ if {$markers > 0} {
 }
 
 # Antennas on the rerouted nets
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# The route stage left none on this top; a round here is another whole
+# detailed route, so one is allowed.
+for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
   repair_antennas
   route_touched $block $droute_args
 }

@@ -97,16 +97,19 @@ foreach net [$block getNets] {
 }
 
 # Cells held as built
-# The clock tree's buffers and gates, the engines, the link drivers and
-# buffers, and the cells that drive output ports keep their size: the tree
-# was balanced against the engines' insertion delay, and the link and output
-# stages were sized for their wires and port loads. They are not made
-# dont_touch, since the resizer then stops on the first net that it wants to
-# buffer ahead of such a cell (RSZ-3006); any that repair resized get their
-# own master back after it.
+# The clock tree's buffers and gates, the engines and the cells that drive
+# output ports keep their size: the tree was balanced against the engines'
+# insertion delay, and the output stage was sized for the port loads. The
+# link drivers were held too until the ECO of the cd3442b top, where repair
+# upsized link_drive_7_823 (BUFx6f, 64 fF of link wire) on the path from
+# u_link_7's table into u_engine_7, the hold set it back, and that path
+# missed setup by 37 ps after the route; they are now free. Held cells are
+# not made dont_touch, since the resizer then stops on the first net that it
+# wants to buffer ahead of such a cell (RSZ-3006); any that repair resized
+# get their own master back after it.
 set held [dict create]
 foreach inst [$block getInsts] {
-  set keep [expr {[[$inst getMaster] isBlock] || [string match link_* [$inst getName]]}]
+  set keep [[$inst getMaster] isBlock]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isOutputSignal]
@@ -118,7 +121,7 @@ foreach inst [$block getInsts] {
     dict set held [$inst getName] $inst
   }
 }
-utl::info FLW 1002 "ECO: [dict size $held] clock, engine, link and output cells held."
+utl::info FLW 1002 "ECO: [dict size $held] clock, engine and output cells held."
 
 # Registers keep their size as well, because a resized register's clock pin
 # moves and its clock wire would have to be routed again.
@@ -126,13 +129,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/DFF* */SDF* */ICG* */DHL* */DLL* */ASYNC*}]
 
 # Slew and capacitance
-repair_design -verbose
+# The detailed route takes up every net again, so every wire changes after
+# the repair, and the new nets are only estimated here. The ECO of the
+# cd3442b top repaired to 320 ps and read 91 pins over it after the route,
+# the worst at 445 ps (39% over). Repair aims 30% under the limit.
+set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 30}]
+repair_design -slew_margin $slew_margin -verbose
 
 # Setup
 # Only sizing and buffering: cloning and buffer removal would change many
 # more nets for a few ps on the routed database.
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
+# The same ECO read +2.7 ps after repair and -37.2 ps after the route, so
+# setup is repaired to a margin (ECO_SETUP_MARGIN, in ps).
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 20}]
+if {[sta::worst_slack_cmd max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
 }
 
 # Hold

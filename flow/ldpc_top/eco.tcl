@@ -19,18 +19,6 @@ if {![file exists $spef]} {
   utl::error FLW 1001 "ECO: no extracted parasitics at $spef"
 }
 remove_fillers
-# The incremental global route counts the tracks at their full capacity.
-# With the flow's 25% reserve, the gcells of the south edge's M7 pins
-# between the straps have no M7 capacity left, so the nets of the moved pins
-# overflowed at every setting and FastRoute's maze rounds did not end (52
-# minutes on the top of commit 1f66b41, and 24 with -allow_congestion and 5
-# rounds). On the same database with no reserve, the 1,110 nets that the ECO
-# leaves to the global router routed with no overflow in 293 s, and none of
-# their guides crosses an engine below M6. The routed wires around them stay
-# as they are; the reserve was there for a route from scratch.
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
-global_route -start_incremental
 set block [ord::get_db_block]
 
 # The out_ stage's clock gate
@@ -405,7 +393,22 @@ if {$changed_insts == 0} {
   utl::error FLW 1008 "ECO: the repair changed nothing."
 }
 
-global_route -end_incremental -verbose
+# Global route of every net
+# The incremental global route did not end on this top. On the top of
+# commit 1f66b41 its maze rounds ran 52 minutes with the flow's 25% reserve
+# (and 24 with -allow_congestion and 5 rounds); the moved south-edge pins'
+# gcells have no M7 capacity left under the reserve. At full capacity the
+# first ECO of the cd3442b top routed its 817 nets in about 5 minutes, but
+# the second, with 1,517 nets, ran 20 minutes, and with the maze rounds
+# capped at one another 15, without an end, each time in FastRoute's maze
+# routing (stack samples); the cause was not found. The detailed route takes up
+# every net again in any case (13,910 markers after its first pass on the
+# first ECO), so the ECO routes every net globally as the global-route stage
+# does, with the same settings, which took 12.5 minutes on this top.
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -critical_nets_percentage 10 -resistance_aware
 
 # ECO_STOP_BEFORE_ROUTE=1 ends the run here with the repaired database, for
 # trials beside a running detailed route.

@@ -1,0 +1,103 @@
+ldpc_top: the build of commit cd3442b and its ECO
+=================================================
+
+The top build with the channel rows 1.35 um from the engines and the clock
+tree's nets named apart from their cells (commit cd3442b) was continued in
+the working checkout's cache from its global route (no overflow, setup
+-19.0 ps, hold +2.2 ps; ``runs/ldpc_top_rebuild.rst``). The engine views are
+those of the rebuild (``runs/ldpc_engine_rebuild.rst``). Thread counts are
+the Makefiles' (top 4, detailed route and ECO 12).
+
+Route stage
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - detailed route, 12 threads, 8 passes
+     - 68.6 min, 29.7 GB
+     - 11,089, 3,538, 3,030, 398, 233, 64, 63, 63, 30 violations
+   * - final report and GDS
+     - 6 min
+     - setup -45.2 ps (12 endpoints), TNS -304.5 ps, hold -6.3 ps (1 endpoint), 1,212 slew pins, no capacitance pin; no antenna violation
+
+29 of the 30 markers lie on M7 at the south edge, between the supply straps
+and the pins of ``scan_out`` (25), ``reg_rdata[19]``, ``reg_wdata[7]`` and
+one more (25 spacing, 5 shorts), the pins that the ECO moves. The last is an
+M3 spacing marker between a link net of ``u_link_7`` and VSS at (358.9,
+221.4) um. The worst setup path ran from ``u_output_stage.out_data[128]``
+to the port ``out_first``.
+
+The ECO's incremental global route
+----------------------------------
+
+On the top of commit 1f66b41 the ECO's ``global_route -end_incremental``
+had run for 52 minutes (and 24 with ``-allow_congestion`` and 5 rounds)
+without an end. Probes on that database, each from the ECO's own script
+stopped ahead of the detailed route (``ECO_STOP_BEFORE_ROUTE``), one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - time
+     - result
+   * - as in the flow (25% reserve)
+     - stopped after 10 min
+     - in ``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes`` (three stack samples), with no output
+   * - 25% reserve, ``-allow_congestion -congestion_iterations 1``
+     - 6 s
+     - 383 gcells of overflow, 361 of them on M7
+   * - ``-infinite_cap``
+     - 2 s
+     - no overflow, but 13,325 guides of 167 nets run through the engines below M6
+   * - no reserve (adjustment 0 on M2 to M7)
+     - 293 s
+     - 1,110 nets, no overflow, no guide through an engine below M6
+
+The moved south-edge pins sit on M7 between the straps, where the 25%
+reserve leaves their gcells no M7 capacity, so FastRoute's maze rounds
+never cleared the overflow. The ECO now counts the tracks at full capacity
+for its incremental route (commit 30a68dd). On this build it rerouted 817
+nets (first ECO) and 1,6xx nets (second ECO) without overflow in about 5
+minutes.
+
+First ECO (commit c328e9d)
+--------------------------
+
+Repair on the route stage's SPEF: 418 buffers for 393 slew nets, setup
+repair of 10 endpoints, 1 hold buffer. The out_ stage's clock gate drove the
+first buffer of its branch (21 fF of wire) with 174 ps of slew as an ICGx2,
+so the out_ stage launched 35 ps after the register from which the output
+budget is measured. A timing trial on the route stage's database with its
+SPEF read ``out_first`` at -45.2 ps as built, -9.1 ps with an ICGx4 and
++2.7 ps with an ICGx8DC, the other ports unchanged (``out_valid`` +6.4 ps,
+``in_ready`` +91.2 ps). The ECO resizes that gate to ICGx8DC ahead of
+repair. Before the route: setup +2.7 ps, hold +5.2 ps, no slew or
+capacitance pin. 32 south-edge pins moved clear of the straps and the 307
+sliver vias were removed.
+
+The detailed route took up every net, not only the 864 touched ones: track
+assignment took all wires and its first pass left 13,910 markers. It ran 6
+passes in 63 minutes (13,910, 749, 544, 11, 2, 2, 0) and ended with **no
+violation**; no antenna violation. Final report: setup **-37.2 ps** (3
+endpoints, TNS -74.6 ps), hold +0.4 ps, 91 slew pins (worst 445 ps at
+``place14236/A``), no capacitance pin.
+
+The setup miss is the path from ``u_link_7.u_table.q[7]`` into
+``u_engine_7``. Repair had upsized its link driver ``link_drive_7_823``
+(BUFx6f, 64 fF), and the ECO set it back, since it held the link drivers at
+their size. The slew pins are repaired nets whose wires the route laid
+again longer than the estimate (up to 39% over the limit).
+
+Second ECO (commit 7cf18d5)
+---------------------------
+
+The link drivers are free to be resized, slew is repaired 30% under the
+limit and setup to a margin of 20 ps. Repair: 841 buffers in 662 nets, 17
+cells resized, 2 hold buffers; the setup margin was not reached
+(RSZ-0062). Before the route: setup +3.5 ps, hold +5.2 ps, no slew pin;
+844 cells added, 1,609 nets to route again.

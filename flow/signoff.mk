@@ -11,11 +11,13 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_FAILED = $(PROJECT_ROOT)/build/signoff_failed.txt
 
 # Four-state check on the hand-off netlists of both levels
+# The platform's cell models define the clock gates, so the bench's own
+# ICG model is left out (Icarus stopped on the second definition).
 FOURSTATE_NETLISTS ?= $(TOP_HANDOFF_RESULTS)/6_final.v $(ENGINE_HANDOFF_RESULTS)/6_final.v
 .PHONY: fourstate-netlist
 fourstate-netlist:
 	bash scripts/fourstate/run.sh --asap7 --build build/checks/fourstate_netlist \
-	  $(FOURSTATE_NETLISTS) $(wildcard tb/models/*.sv)
+	  $(FOURSTATE_NETLISTS) $(filter-out tb/models/ICG%,$(wildcard tb/models/*.sv))
 
 # Sign-off
 # Every level is built, then the command and the project's own scripts run

@@ -59,11 +59,16 @@ stopped ahead of the detailed route (``ECO_STOP_BEFORE_ROUTE``), one thread:
      - 1,110 nets, no overflow, no guide through an engine below M6
 
 The moved south-edge pins sit on M7 between the straps, where the 25%
-reserve leaves their gcells no M7 capacity, so FastRoute's maze rounds
-never cleared the overflow. The ECO now counts the tracks at full capacity
-for its incremental route (commit 30a68dd). On this build it rerouted 817
-nets (first ECO) and 1,6xx nets (second ECO) without overflow in about 5
-minutes.
+reserve leaves their gcells no M7 capacity. The ECO then counted the tracks
+at full capacity for its incremental route (commit 30a68dd), and on this
+build the first ECO's 817 nets routed without overflow in about 5 minutes.
+The second ECO left 1,517 nets to it; at full capacity its maze rounds ran
+20 minutes, and capped at one round (``-allow_congestion
+-congestion_iterations 1``) another 15, without an end, each time in
+``FastRouteCore::mazeRouteMSMD``. The cause was not found. Since the
+detailed route takes up every net again in any case (below), the ECO now
+routes every net globally with the global-route stage's settings (commit
+c4ed1a0): 13 rounds, 3.5 minutes on the second ECO.
 
 First ECO (commit c328e9d)
 --------------------------
@@ -101,3 +106,37 @@ limit and setup to a margin of 20 ps. Repair: 841 buffers in 662 nets, 17
 cells resized, 2 hold buffers; the setup margin was not reached
 (RSZ-0062). Before the route: setup +3.5 ps, hold +5.2 ps, no slew pin;
 844 cells added, 1,609 nets to route again.
+
+Own scripts on the first ECO
+----------------------------
+
+Run on the first ECO's database and netlists (``TOP_VARIANT=eco1``, a copy
+of that ECO's results):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - skew across the hierarchy (``own-skew LEVEL=top``, extracted, engines' insertion from their views)
+     - **pass**: core_clk 74.1 ps at SS (485.3 to 559.5 ps over 4,696 flops), 74.4 ps at FF; reg_clk 6.4 and 6.6 ps; limit 100 ps
+   * - flat timing (``own-flat LEVEL=top``, both netlists, each engine copy's SPEF)
+     - **fail**: func SS setup -160.7 ps (TNS -1,298 ps), hold -16.0 ps; func FF setup +155.5 ps, hold -7.3 ps (TNS -229 ps)
+   * - utilization
+     - 80.03% of the core taken by cells and engines (79.81% placed); the top has no target
+   * - four-state on the netlists (``make fourstate-netlist``)
+     - **fail**, 13 passed, 2 failed: ``scan_out`` unknown after reset on 7 of the top's 20 chains (265, 266 and 269 to 273); every engine chain known, every control output known
+
+The check of the netlists had not run before: the bench's own ICG model
+clashed with the platform's cell models, and Icarus stopped on the second
+definition. The target now leaves the bench's model out (commit 39b7dbb).
+
+The flat setup miss is the same path as the flow's, from
+``u_link_7.u_table.q[7]`` into ``u_engine_7``'s ``cfg_data_pin[4]``: the
+link driver (BUFx6f) drives 64 fF of link wire, and the arc from its output
+through the engine's first buffer (``hold11993``, BUFx2) takes 330 ps in the
+flat netlist, followed by five more hold and input buffers of the engine
+(135 ps). The flow's timing on the engine's view read the same path at
+-37.2 ps, 123 ps less than flat timing; the cause of the gap was not found. The
+flat hold miss at SS runs from ``u_engine_5/u_output.res_data[95]`` into
+the link stage ``u_link_5.g_result[0]``.

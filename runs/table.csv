@@ -71,3 +71,6 @@ ldpc_top_signoff_named,ldpc_top,signoff,-53.5,,-1.1,,34,4092,,route-stage databa
 ldpc_top_grid_fix,ldpc_top,global_route,-304.1,-1336,-6.5,42,,,,engine grid halo 0.54 um above and below (af5105c); 40 gcells of M7 overflow; taken back
 ldpc_top_rows_trial,ldpc_top,global_route,-19.0,-65,2.2,0,,,,rows 1.35 um from the engines; flow drop at placement VSS 11.6 mV; kept (cd3442b)
 ldpc_top_next,ldpc_top,global_route,-19.0,-65,2.2,0,,,,build of cd3442b (rows 1.35 um, clock nets renamed); same as the rows trial; detailed route not finished in the session
+ldpc_top_route_cd3442b,ldpc_top,route,-45.2,-305,-6.3,0,30,,,build of cd3442b; detailed route 68.6 min on 12 threads; 29 of 30 markers at the south-edge M7 pins; 1212 slew pins
+ldpc_top_eco_grt_probe,ldpc_top,eco_global_route,,,,0,,,,incremental route of the ECO on the 1f66b41 top: 25% reserve did not end; no reserve 1110 nets in 293 s without overflow (30a68dd)
+ldpc_top_eco1,ldpc_top,eco,-37.2,-75,0.4,,0,,,first ECO of the cd3442b top (c328e9d): out_ gate ICGx8DC; route took up every net (13910 markers after pass 1) and ended clean; 91 slew pins; sign-off: LVS and routing pass

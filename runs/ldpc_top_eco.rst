@@ -137,6 +137,14 @@ link driver (BUFx6f) drives 64 fF of link wire, and the arc from its output
 through the engine's first buffer (``hold11993``, BUFx2) takes 330 ps in the
 flat netlist, followed by five more hold and input buffers of the engine
 (135 ps). The flow's timing on the engine's view read the same path at
--37.2 ps, 123 ps less than flat timing; the cause of the gap was not found. The
+-37.2 ps, 123 ps less than flat timing. In the engine's slow view the
+input checks are scalars (``cfg_data[4]``: setup -7.7 ps rise, +0.4 ps
+fall; hold 40.4 ps), written from an SDC with no driving cell, so the slew
+that the link wire brings to the pin never reaches them, while flat timing
+carries it through the engine's first buffers. That is the likely cause of
+the gap; it was not measured apart from the engine's own wire. A view whose
+input checks follow the slew, or an input slew in the view's SDC with the
+same limit on the engine's pins in the top's SDC, would close the gap; both
+need the engine's views and the top to be built again. The
 flat hold miss at SS runs from ``u_engine_5/u_output.res_data[95]`` into
 the link stage ``u_link_5.g_result[0]``.

@@ -124,6 +124,8 @@ of that ECO's results):
      - **fail**: func SS setup -160.7 ps (TNS -1,298 ps), hold -16.0 ps; func FF setup +155.5 ps, hold -7.3 ps (TNS -229 ps)
    * - utilization
      - 80.03% of the core taken by cells and engines (79.81% placed); the top has no target
+   * - scan shift of every chain (``make scan-sim SCAN_TOP=ldpc_top``, both netlists, Icarus)
+     - **pass**: 276 of 276 chains, 51,026 flops, longest chain 248 (34 minutes beside the route)
    * - four-state on the netlists (``make fourstate-netlist``)
      - **fail**, 13 passed, 2 failed: ``scan_out`` unknown after reset on 7 of the top's 20 chains (265, 266 and 269 to 273); every engine chain known, every control output known
 

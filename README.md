@@ -8,7 +8,7 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off as a whole. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff`; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through its ECO stage, which now ends with a clean detailed route (`runs/ldpc_top_eco.rst`). The sign-off run of the first ECO's database (flow of commit c328e9d) passed IR, LVS, routing, output setup, hold, port skew, clock slew, power, equivalence, crossings, the BIST gate-level run and mutants, and missed setup by 37.2 ps on one link path (3 endpoints) and the slew limit on 91 pins. The project's own skew across the hierarchy passes (74.1 ps against 100). Flat timing across the hierarchy still fails (setup -160.7 ps SS, hold -16.0 ps SS and -7.3 ps FF), and `scan_out` of 7 of the top's 20 chains is unknown after reset on the netlists. A second ECO, which frees the link drivers and repairs slew and setup with margins, was being routed at the time of this commit. The ECO's incremental global route did not end on this top; the ECO now routes every net globally, as the global-route stage does, since its detailed route takes up every net again in any case.
+The design is not signed off as a whole. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff`; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through its ECO stage, which now ends with a clean detailed route (`runs/ldpc_top_eco.rst`). The sign-off run of the first ECO's database (flow of commit c328e9d) passed IR, LVS, routing, output setup, hold, port skew, clock slew, power, equivalence, crossings, the BIST gate-level run and mutants, and missed setup by 37.2 ps on one link path (3 endpoints) and the slew limit on 91 pins. The project's own skew across the hierarchy passes (74.1 ps against 100), and every one of the 276 scan chains shifts on the netlists. Flat timing across the hierarchy still fails (setup -160.7 ps SS, hold -16.0 ps SS and -7.3 ps FF), and `scan_out` of 7 of the top's 20 chains is unknown after reset on the netlists. A second ECO, which frees the link drivers and repairs slew and setup with margins, was being routed at the time of this commit. The ECO's incremental global route did not end on this top; the ECO now routes every net globally, as the global-route stage does, since its detailed route takes up every net again in any case.
 
 ![routed engine](runs/ldpc_engine_routed.png)
 
@@ -54,7 +54,7 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 Closed: specification (with the macro-access bound and the utilization measure), interface, integration notes and review table; reference model; RTL; testbench (eleven runs); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; CI split into three lanes.
 
-Open, all listed in `signoff/pending`: the top's setup on one link path and its slew after the route, which the second ECO (commit c4ed1a0) addresses and whose sign-off run with `--record` is still to come; the top's flat timing across the hierarchy and the gap of 123 ps between it and the flow's timing on the engine's view; `scan_out` of 7 top chains after reset on the netlists; the scan shift of the top's netlists (running at this commit); the deck's result on the ECO's GDS; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds).
+Open, all listed in `signoff/pending`: the top's setup on one link path and its slew after the route, which the second ECO (commit c4ed1a0) addresses and whose sign-off run with `--record` is still to come; the top's flat timing across the hierarchy and the gap of 123 ps between it and the flow's timing on the engine's view; `scan_out` of 7 top chains after reset on the netlists; the deck's result on the ECO's GDS; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds).
 
 CI: a clean clone of commit 89a5675 passed `.ci/run` in 19 minutes (1,130 s, beside a top build on four threads; three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of commit 1f66b41 in 947 s on an idle machine. Later commits change records and this README only.
 

@@ -107,6 +107,20 @@ cells resized, 2 hold buffers; the setup margin was not reached
 (RSZ-0062). Before the route: setup +3.5 ps, hold +5.2 ps, no slew pin;
 844 cells added, 1,609 nets to route again.
 
+The incremental global route of those nets did not end (above), and the
+run was stopped twice; the third run (commit c4ed1a0) routed every net
+globally in 3.5 minutes (13 rounds). The detailed route's first pass left
+22,081 markers (13,910 in the first ECO); it ran 7 passes in about 80
+minutes (22,081, 1,186, 815, 35, 13, 13, 0) and
+ended with **no violation**; no antenna violation. Final report: setup
+**-20.1 ps** on one endpoint, the port ``out_first`` from
+``u_output_stage.out_data[128]`` (it passed in the first ECO), hold
++1.1 ps, **no slew or capacitance pin**. The link path of the first ECO
+meets setup.
+
+Picture of this database: ``runs/ldpc_top_routed.png`` (from its GDS,
+without M8 and M9).
+
 Own scripts on the first ECO
 ----------------------------
 

@@ -16,7 +16,7 @@ The routed engine (third build; flow's final picture).
 
 ![routed top](runs/ldpc_top_routed.png)
 
-The top built this session on the rebuilt engine, routed and before its ECO, drawn from its GDS without M8 and M9 (`flow/common/gds_picture.py` with `hide=80,90`): eight engines around the spine, the central channel between the two rows.
+The top of commit cd3442b after its second ECO (flow of commit c4ed1a0), routed with no violation, drawn from its GDS without M8 and M9 (`make top-handoff-picture`): eight engines around the spine, the central channel between the two rows.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|

@@ -8,7 +8,7 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off as a whole. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff`; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through its ECO stage, which now ends with a clean detailed route (`runs/ldpc_top_eco.rst`). The sign-off run of the first ECO's database (flow of commit c328e9d) passed IR, LVS, routing, output setup, hold, port skew, clock slew, power, equivalence, crossings, the BIST gate-level run and mutants, and missed setup by 37.2 ps on one link path (3 endpoints) and the slew limit on 91 pins. The project's own skew across the hierarchy passes (74.1 ps against 100), and every one of the 276 scan chains shifts on the netlists. Flat timing across the hierarchy still fails (setup -160.7 ps SS, hold -16.0 ps SS and -7.3 ps FF), and `scan_out` of 7 of the top's 20 chains is unknown after reset on the netlists. A second ECO, which frees the link drivers and repairs slew and setup with margins, was being routed at the time of this commit. The ECO's incremental global route did not end on this top; the ECO now routes every net globally, as the global-route stage does, since its detailed route takes up every net again in any case.
+The design is not signed off as a whole. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff`; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through its ECO stage, which now ends with a clean detailed route (`runs/ldpc_top_eco.rst`). Two ECOs ran on that build. The first (flow of commit c328e9d) had its whole sign-off run: the deck in its 612 sampled windows, LVS, routing, IR, output setup, hold, port skew, clock slew, power, equivalence, crossings, the BIST gate-level run and mutants passed; setup missed by 37.2 ps on one link path and slew on 91 pins. The second (flow of commit c4ed1a0, the flow as committed) was signed off in part (`--only` the layout and timing checks, no deck, no record): slew, capacitance, setup and hold pass in every mode and corner, and only the port `out_first` misses its output budget, by 17.2 ps. The project's own skew across the hierarchy passes (83.3 ps SS, 77.0 ps FF, against 100), every one of the 276 scan chains shifts on the netlists, and flat timing across the hierarchy still fails (setup -94.8 ps, hold -11.3 ps at SS); the top's timing on the engine's view cannot see that gap, since the view's input checks are scalars written with no input slew. `scan_out` of 7 of the top's 20 chains is unknown after reset on the netlists. The ECO's incremental global route did not end on this top; the ECO now routes every net globally, as the global-route stage does, since its detailed route takes up every net again in any case.
 
 ![routed engine](runs/ldpc_engine_routed.png)
 
@@ -29,14 +29,14 @@ The top of commit cd3442b after its second ECO (flow of commit c4ed1a0), routed 
 | SLVT share, engine | 28% | 10.2% | `own-vt`, rebuild |
 | engine utilization, placed (specification's measure) | 54% within 1.5 points | 54.52% placed, 56.41% routed | `own-util`, rebuild |
 | engine cells | 48,000 | 42,203 synthesized, 46,318 placed | same run |
-| top setup, routed, SS | 0 ps | -37.2 ps, 3 endpoints (u_link_7 table into u_engine_7), on the first ECO of the cd3442b top; output setup passes (-74.4 ps before the ECO) | sign-off run of the first ECO, flow of c328e9d; `runs/ldpc_top_eco.rst` |
-| top hold, routed, FF | 0 ps | pass on the first ECO (-1.1 ps before it) | same run |
-| top slew | 320 ps | 91 pins over at SS, worst 445 ps, on the first ECO (1,267 before it; listed miss) | same run |
+| top setup, routed, SS | 0 ps | pass on the second ECO; output setup -17.2 ps on `out_first` alone (listed miss); first ECO -37.2 ps on 3 endpoints | sign-off run of the second ECO (`--only`), flow of c4ed1a0; `runs/ldpc_top_eco.rst` |
+| top hold, routed, FF | 0 ps | pass on both ECOs (-1.1 ps before them) | same run |
+| top slew | 320 ps | pass on the second ECO (91 pins over on the first, 1,267 before the ECO) | same run |
 | top global route | no overflow | 0 on this session's top (2,412 on the old top) | `runs/ldpc_top_rebuild.rst`, flow of 1f66b41 |
-| top detailed route | 0 violations | 0 after the first ECO (30 at the route stage, all but one at the south-edge pins that the ECO moves); routing and LVS pass in sign-off | same run |
+| top detailed route | 0 violations | 0 after each ECO (30 at the route stage, all but one at the south-edge pins that the ECO moves); routing and LVS pass in sign-off | same run; first ECO's whole run |
 | top port skew and clock slew | 47 ps, 60 ps | pass on this session's top with the own tree (113 ps and 181 ps on the old top) | `runs/ldpc_top_rebuild.rst` |
-| skew across the hierarchy | 100 ps | 74.1 ps SS, 74.4 ps FF (pass) on the first ECO | `own-skew LEVEL=top`, `runs/ldpc_top_eco.rst` |
-| flat timing across the hierarchy | 0 ps | setup -160.7 ps SS, hold -16.0 ps SS and -7.3 ps FF on the first ECO (listed miss) | `own-flat LEVEL=top`, `runs/ldpc_top_eco.rst` |
+| skew across the hierarchy | 100 ps | 83.3 ps SS, 77.0 ps FF (pass) on the second ECO; 74.1 / 74.4 ps on the first | `own-skew LEVEL=top`, `runs/ldpc_top_eco.rst` |
+| flat timing across the hierarchy | 0 ps | setup -94.8 ps, hold -11.3 ps at SS on the second ECO (-160.7 / -16.0 ps on the first; listed miss) | `own-flat LEVEL=top`, `runs/ldpc_top_eco.rst` |
 | top static IR drop | 2.0% (aim 1.8%) | passes in the sign-off run of the first ECO; 1.70% VDD, 1.63% VSS at virus power (664 mW) on the route-stage database of the 1f66b41 top | same run; `runs/ldpc_top_ir.rst` |
 | top power | | 664 mW virus run, each engine at the 82.36 mW of its own virus run | `runs/ldpc_top_ir.rst` |
 | top floorplan check | every target | every target met on this session's top (central channel 11.880 um) and on the trial with the grid fix | `make top-check`, `runs/ldpc_top_rebuild.rst` |
@@ -49,13 +49,13 @@ The top of commit cd3442b after its second ECO (flow of commit c4ed1a0), routed 
 | line and branch coverage | 90% | 98.9% / 98.4% engine | engine run above |
 | mutants | 26 of 30, 14 of 20 | 93.3%, 90.0% engine | engine run above |
 
-The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures marked "first ECO" come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO stage of commit c328e9d, and its sign-off run with the configuration of this commit (`-D top_variant=eco1`, a copy of that ECO's results, without `--record`). Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41.
+The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO stage of commit c328e9d (first ECO; its whole sign-off run with `-D top_variant=eco1`, a copy of that ECO's results, without `--record`) and of commit c4ed1a0 (second ECO; sign-off `--only` lock, size, placement, structure, design, grid, equiv, crossings, parasitics, electrical, slack, corners, macros, lvs, clocks, power, ir, gatesim and routing). Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41.
 
 RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. The runs since called for no RTL change.
 
 Closed: specification (with the macro-access bound and the utilization measure), interface, integration notes and review table; reference model; RTL; testbench (eleven runs); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; CI split into three lanes.
 
-Open, all listed in `signoff/pending`: the top's setup on one link path and its slew after the route, which the second ECO (commit c4ed1a0) addresses and whose sign-off run with `--record` is still to come; the top's flat timing across the hierarchy and the gap of 123 ps between it and the flow's timing on the engine's view; `scan_out` of 7 top chains after reset on the netlists; the deck's result on the ECO's GDS; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds).
+Open, all listed in `signoff/pending`: the port `out_first`, 17.2 ps short of its output budget on the second ECO; the top's flat timing across the hierarchy, for which the engine's views need input checks that follow the slew and the top needs to be built again on them; `scan_out` of 7 top chains after reset on the netlists; the whole sign-off run of the second ECO with `--record` (the deck and the function checks not run on it); the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds).
 
 CI: a clean clone of commit 89a5675 passed `.ci/run` in 19 minutes (1,130 s, beside a top build on four threads; three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of commit 1f66b41 in 947 s on an idle machine. Later commits change records and this README only.
 

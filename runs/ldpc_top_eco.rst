@@ -164,3 +164,43 @@ same limit on the engine's pins in the top's SDC, would close the gap; both
 need the engine's views and the top to be built again. The
 flat hold miss at SS runs from ``u_engine_5/u_output.res_data[95]`` into
 the link stage ``u_link_5.g_result[0]``.
+
+Sign-off runs
+-------------
+
+First ECO, whole run (``-D top_variant=eco1``, ``-j 4`` beside the second
+ECO, 2 h 23 min, no ``--record``): SIGNOFF FAIL. Passed: size, placement,
+structure, design, grid, equiv, crossings, parasitics, corners, macros,
+clocks, constrained, exceptions, sdc, bench, rtl, power, coverage, ir,
+gatesim, mutants and goals. The deck (612 of 3,060 windows) and LVS found
+nothing; routing found nothing. Failed: slack (setup -37.2 ps, 3
+endpoints), electrical (91 slew pins), levels (no run of the engine's own
+under this checkout's ``build/signoff`` had judged its GDS), record (cell
+area, power, setup and wire length differ from the old top's record), and
+the pending rows for routing, LVS, output setup, hold and the deck, under
+which nothing failed any more.
+
+Second ECO, ``--only`` lock, size, placement, structure, design, grid,
+equiv, crossings, parasitics, electrical, slack, corners, macros, lvs,
+clocks, power, ir, gatesim and routing (``-j 8``): electrical, setup and
+hold pass in every mode and corner; output setup misses by 17.2 ps on
+``out_first`` in func and mbist at SS (1 of 442 endpoints); LVS, IR,
+clocks, power, gatesim and the rest passed. The deck, the function checks
+and the record were not run on it.
+
+Own scripts on the second ECO
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - skew across the hierarchy
+     - **pass**: core_clk 83.3 ps at SS (478.6 to 561.9 ps), 77.0 ps at FF; reg_clk 6.4 and 6.6 ps
+   * - flat timing
+     - **fail**: func SS setup -94.8 ps (TNS -819 ps), hold -11.3 ps (TNS -740 ps); func FF setup +140.7 ps, hold -3.5 ps; shift SS hold -5.2 ps
+   * - utilization
+     - 80.07% of the core taken by cells and engines
+   * - four-state on the netlists
+     - **fail**, 13 passed, 2 failed (``scan_out``), as on the first ECO

@@ -185,8 +185,9 @@ equiv, crossings, parasitics, electrical, slack, corners, macros, lvs,
 clocks, power, ir, gatesim and routing (``-j 8``): electrical, setup and
 hold pass in every mode and corner; output setup misses by 17.2 ps on
 ``out_first`` in func and mbist at SS (1 of 442 endpoints); LVS, IR,
-clocks, power, gatesim and the rest passed. The deck, the function checks
-and the record were not run on it.
+clocks, power, gatesim, routing and the rest passed (verdict SIGNOFF FAIL
+on slack and on the stale pending row for slew, 17 checks passed). The
+deck, the function checks and the record were not run on it.
 
 Own scripts on the second ECO
 -----------------------------

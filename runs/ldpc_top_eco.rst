@@ -203,5 +203,7 @@ Own scripts on the second ECO
      - **fail**: func SS setup -94.8 ps (TNS -819 ps), hold -11.3 ps (TNS -740 ps); func FF setup +140.7 ps, hold -3.5 ps; shift SS hold -5.2 ps
    * - utilization
      - 80.07% of the core taken by cells and engines
+   * - scan shift of every chain
+     - **pass**: 276 of 276 chains
    * - four-state on the netlists
      - **fail**, 13 passed, 2 failed (``scan_out``), as on the first ECO

@@ -41,7 +41,7 @@ The top of commit cd3442b after its second ECO (flow of commit c4ed1a0), routed 
 | top power | | 664 mW virus run, each engine at the 82.36 mW of its own virus run | `runs/ldpc_top_ir.rst` |
 | top floorplan check | every target | every target met on this session's top (central channel 11.880 um) and on the trial with the grid fix | `make top-check`, `runs/ldpc_top_rebuild.rst` |
 | four-state, no control output unknown after reset | pass | RTL pass (CI); netlists of the first ECO: every control output known, `scan_out` of 7 of the top's 20 chains unknown, every engine chain known (listed miss) | `make fourstate-netlist`, `runs/ldpc_top_eco.rst` |
-| scan shift of every chain, top netlists | pass | 276 of 276 chains on the first ECO | `make scan-sim SCAN_TOP=ldpc_top`, `runs/ldpc_top_eco.rst` |
+| scan shift of every chain, top netlists | pass | 276 of 276 chains on each ECO | `make scan-sim SCAN_TOP=ldpc_top`, `runs/ldpc_top_eco.rst` |
 | virus flop toggles against the workload | at least 1.0 | 1.012 engine, 1.005 to 1.006 top, on RTL and netlists | `runs/virus_toggle.rst` |
 | virus access, posterior macros | 80% | 63.9%, bound 69.1% at single issue (listed miss) | bench `+test=virus`, specification section Macro access |
 | virus access, check-node macros | 80% | 32%, bound 35.1% (listed miss) | same |

@@ -207,3 +207,9 @@ Own scripts on the second ECO
      - **pass**: 276 of 276 chains
    * - four-state on the netlists
      - **fail**, 13 passed, 2 failed (``scan_out``), as on the first ECO
+
+The engine's whole run in this checkout (``signoff run
+signoff/ldpc_engine.toml -j 4 --record``, beside the top's runs) read
+SIGNOFF PASS, 28 checks, and wrote the same 18 figures as the rebuild's
+record (``runs/signoff.csv`` unchanged). With it under ``build/signoff``,
+the top's ``levels`` check passed on the second ECO (``--only levels``).

@@ -74,3 +74,4 @@ ldpc_top_next,ldpc_top,global_route,-19.0,-65,2.2,0,,,,build of cd3442b (rows 1.
 ldpc_top_route_cd3442b,ldpc_top,route,-45.2,-305,-6.3,0,30,,,build of cd3442b; detailed route 68.6 min on 12 threads; 29 of 30 markers at the south-edge M7 pins; 1212 slew pins
 ldpc_top_eco_grt_probe,ldpc_top,eco_global_route,,,,0,,,,incremental route of the ECO on the 1f66b41 top: 25% reserve did not end; no reserve 1110 nets in 293 s without overflow (30a68dd)
 ldpc_top_eco1,ldpc_top,eco,-37.2,-75,0.4,,0,,,first ECO of the cd3442b top (c328e9d): out_ gate ICGx8DC; route took up every net (13910 markers after pass 1) and ended clean; 91 slew pins; sign-off: LVS and routing pass
+ldpc_top_eco2,ldpc_top,eco,-20.1,-20,1.1,0,0,,,second ECO of the cd3442b top (c4ed1a0): link drivers free; slew margin 30%; setup margin 20 ps; full global route 3.5 min; route 7 passes to 0; sign-off --only: output setup -17.2 ps on out_first; slew 0

@@ -187,7 +187,9 @@ hold pass in every mode and corner; output setup misses by 17.2 ps on
 ``out_first`` in func and mbist at SS (1 of 442 endpoints); LVS, IR,
 clocks, power, gatesim, routing and the rest passed (verdict SIGNOFF FAIL
 on slack and on the stale pending row for slew, 17 checks passed). The
-deck, the function checks and the record were not run on it.
+deck ran on its own (``--only drc``, ``-j 8``, 59 minutes) and passed in
+the 612 windows it sampled. The function checks (bench, coverage, mutants,
+rtl), the SDC checks and the record were not run on it.
 
 Own scripts on the second ECO
 -----------------------------

@@ -8,7 +8,7 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off as a whole. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff` and again in this checkout beside the top's runs, which let the top's `levels` check pass; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through its ECO stage, which now ends with a clean detailed route (`runs/ldpc_top_eco.rst`). Two ECOs ran on that build. The first (flow of commit c328e9d) had its whole sign-off run: the deck in its 612 sampled windows, LVS, routing, IR, output setup, hold, port skew, clock slew, power, equivalence, crossings, the BIST gate-level run and mutants passed; setup missed by 37.2 ps on one link path and slew on 91 pins. The second (flow of commit c4ed1a0, the flow as committed) was signed off in part (`--only` the layout and timing checks, no deck, no record): slew, capacitance, setup and hold pass in every mode and corner, and only the port `out_first` misses its output budget, by 17.2 ps. The project's own skew across the hierarchy passes (83.3 ps SS, 77.0 ps FF, against 100), every one of the 276 scan chains shifts on the netlists, and flat timing across the hierarchy still fails (setup -94.8 ps, hold -11.3 ps at SS); the top's timing on the engine's view cannot see that gap, since the view's input checks are scalars written with no input slew. `scan_out` of 7 of the top's 20 chains is unknown after reset on the netlists. The ECO's incremental global route did not end on this top; the ECO now routes every net globally, as the global-route stage does, since its detailed route takes up every net again in any case.
+The design is not signed off as a whole. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff` and again in this checkout beside the top's runs, which let the top's `levels` check pass; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through its ECO stage, which now ends with a clean detailed route (`runs/ldpc_top_eco.rst`). Two ECOs ran on that build. The first (flow of commit c328e9d) had its whole sign-off run: the deck in its 612 sampled windows, LVS, routing, IR, output setup, hold, port skew, clock slew, power, equivalence, crossings, the BIST gate-level run and mutants passed; setup missed by 37.2 ps on one link path and slew on 91 pins. The second (flow of commit c4ed1a0, the flow as committed) was signed off in part (`--only` the layout and timing checks, then the deck alone; no function checks, no record): the deck (612 sampled windows), LVS, routing, IR, levels, slew, capacitance, setup and hold pass in every mode and corner, and only the port `out_first` misses its output budget, by 17.2 ps. The project's own skew across the hierarchy passes (83.3 ps SS, 77.0 ps FF, against 100), every one of the 276 scan chains shifts on the netlists, and flat timing across the hierarchy still fails (setup -94.8 ps, hold -11.3 ps at SS); the top's timing on the engine's view cannot see that gap, since the view's input checks are scalars written with no input slew. `scan_out` of 7 of the top's 20 chains is unknown after reset on the netlists. The ECO's incremental global route did not end on this top; the ECO now routes every net globally, as the global-route stage does, since its detailed route takes up every net again in any case.
 
 ![routed engine](runs/ldpc_engine_routed.png)
 
@@ -55,7 +55,7 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 Closed: specification (with the macro-access bound and the utilization measure), interface, integration notes and review table; reference model; RTL; testbench (eleven runs); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; CI split into three lanes.
 
-Open, all listed in `signoff/pending`: the port `out_first`, 17.2 ps short of its output budget on the second ECO; the top's flat timing across the hierarchy, for which the engine's views need input checks that follow the slew and the top needs to be built again on them; `scan_out` of 7 top chains after reset on the netlists; the whole sign-off run of the second ECO with `--record` (the deck and the function checks not run on it); the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds).
+Open, all listed in `signoff/pending`: the port `out_first`, 17.2 ps short of its output budget on the second ECO; the top's flat timing across the hierarchy, for which the engine's views need input checks that follow the slew and the top needs to be built again on them; `scan_out` of 7 top chains after reset on the netlists; the whole sign-off run of the second ECO with `--record` (the function checks, the SDC checks and the record not run on it); the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds).
 
 CI: a clean clone of commit 89a5675 passed `.ci/run` in 19 minutes (1,130 s, beside a top build on four threads; three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of commit 1f66b41 in 947 s on an idle machine. Later commits change records and this README only.
 

@@ -8,7 +8,8 @@ TOP_HANDOFF_RESULTS = $(TOP_BUILD)/results/asap7/ldpc_top/$(TOP_VARIANT)
 # 4 to 6 ps worse than the engine alone.
 TOP_ECO_HOLD_MARGIN ?= 5
 
-TOP_ECO_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/eco.tcl $(PROJECT_ROOT)/flow/ldpc_top/eco.mk
+TOP_ECO_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/eco.tcl $(PROJECT_ROOT)/flow/ldpc_top/eco.mk \
+  $(PROJECT_ROOT)/flow/ldpc_top/spef_filter.py
 
 # The ECO's route runs with the route stage's threads and pass limit, then
 # the flow's final report and GDS run on the eco variant.

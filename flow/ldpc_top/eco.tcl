@@ -43,10 +43,460 @@ foreach {name master} {u_output_stage.g_gated.u_gate.u_icg ICGx8DC_ASAP7_75t_R} 
   lappend resized_gates $inst
 }
 utl::info FLW 1024 "ECO: [llength $resized_gates] clock gates resized."
+
+# Netlist edits ahead of repair
+# The edits below change connections. Their cells may move in legalization,
+# their nets are routed again, and those nets are left out of the extracted
+# parasitics, which describe their old wires: they keep the placement
+# estimate until the route.
+set ::edited_insts {}
+set ::edited_nets [dict create]
+proc note_edited {inst} {
+  lappend ::edited_insts $inst
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc is_master {inst pattern} {
+  return [regexp $pattern [[$inst getMaster] getName]]
+}
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# A buffer whose output net has no load left is removed, and so on upstream.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_master [$driver getInst] {^BUFx}]} {
+      return
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# out_first's gate
+# out_first is the AND of out_data[128] and out_valid of the out_ stage
+# (an OR3 of their inverted outputs). On the routed top of commit cd3442b
+# the gate stood in the spine beside out_valid's register, 113 um west of
+# out_data[128]'s register, so that path ran west to the gate and back east
+# to the port at the die's east edge: two wires of 110 to 140 um (82 and
+# 128 ps at the slow corner), and out_first missed its budget by 17.2 ps in
+# sign-off after the second ECO. Every input must reach the east edge, so
+# the gate moves beside the input source nearest to the port, which lies on
+# the others' way there, and the buffer left between that source and the
+# gate's old place is removed. The moved gate's inputs from the spine are
+# buffered by the repair below.
+proc trace_back {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [list "NULL" $chain]
+    }
+    set inst [$driver getInst]
+    if {![is_master $inst {^(BUF|INV)x}]} {
+      return [list $inst $chain]
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "NULL" $chain]
+}
+set port_net [[$block findBTerm out_first] getNet]
+set port_xy [list [[[$block findBTerm out_first] getBBox] xMin] [[[$block findBTerm out_first] getBBox] yMin]]
+set driver [driver_of $port_net]
+if {$driver eq "NULL"} {
+  utl::error FLW 1025 "ECO: out_first has no driver"
+}
+lassign [trace_back [[$driver getInst] findITerm A]] gate port_chain
+if {![is_master [$driver getInst] ^BUFx] || $gate eq "NULL" || [is_master $gate {^(SDF|DFF|ICG)}]} {
+  utl::error FLW 1026 "ECO: no gate found behind out_first's driver"
+}
+set sources {}
+foreach iterm [$gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lassign [trace_back $iterm] source chain
+    if {$source eq "NULL"} {
+      utl::error FLW 1027 "ECO: input [[$iterm getMTerm] getName] of [$gate getName] has no source"
+    }
+    lappend sources [list $iterm $source $chain [distance [inst_xy $source] $port_xy]]
+  }
+}
+set sources [lsort -integer -index 3 $sources]
+lassign [lindex $sources 0] near_iterm near_source near_chain near_distance
+set gate_distance [distance [inst_xy $gate] $port_xy]
+if {$near_distance >= $gate_distance} {
+  utl::warn FLW 1028 "ECO: [$gate getName] is already nearer to out_first than its inputs; it stays."
+} else {
+  # Buffers between the near source and the gate that stand more than
+  # 20 um from the source and drive only the next one are removed.
+  set removed {}
+  foreach buffer $near_chain {
+    set output [[$buffer findITerm Y] getNet]
+    if {[is_master $buffer ^BUFx] && [llength [$output getITerms]] == 2
+        && [distance [inst_xy $buffer] [inst_xy $near_source]] > 20000} {
+      set input [[$buffer findITerm A] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      lappend removed [$buffer getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  set from [inst_xy $gate]
+  lassign [inst_xy $near_source] x y
+  set box [$near_source getBBox]
+  $gate setLocation [expr {[$box xMax] + 270}] [$box yMin]
+  $gate setPlacementStatus PLACED
+  note_edited $gate
+  utl::info FLW 1029 [format "ECO: %s (%s) moved from (%.1f, %.1f) to beside %s at (%.1f, %.1f); buffers removed: %s." \
+    [$gate getName] [[$gate getMaster] getName] [expr {[lindex $from 0] / 1000.0}] [expr {[lindex $from 1] / 1000.0}] \
+    [$near_source getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {[llength $removed] ? [join $removed {, }] : "none"}]]
+}
+
+# Scan chain ends
+# The stitch ends each chain on a flop whose D reset makes constant, but
+# such a flop may have no reset of its own: a data register whose enable
+# reset holds low loads unknown data once reset is released, and scan_out
+# of 7 of the top's 20 chains (the collector's a_data registers) was unknown
+# from the first cycle after reset on the netlists. A chain whose last flop
+# has no synchronous reset of its own (a Yosys $_SDFF or $_SDFFE register)
+# ends instead on the last flop of the chain that has one and that reset
+# clears at the first edge; the chain keeps its length.
+set reset_ports [expr {[env_var_exists_and_non_empty SCAN_RESETS] ? $::env(SCAN_RESETS) : {rst_n 0}}]
+set case_pins {}
+foreach {port value} [concat $reset_ports {scan_en 0 test_mode 0}] {
+  if {[$block findBTerm $port] ne "NULL"} {
+    set_case_analysis $value [get_ports $port]
+    lappend case_pins [get_ports $port]
+  }
+}
+# Flops that reset clears, as the stitch finds them: with the resets held,
+# a flop whose D is constant takes that value at the next edge, its outputs
+# are held at it and the propagation runs again (through the reset
+# synchronizers); at most four edges.
+set ::cleared [dict create]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_master $inst {^(SDF|DFF|ASYNC_DFF)}]} {
+    lappend flops $inst
+  }
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set found {}
+  foreach inst $flops {
+    if {[dict exists $::cleared [$inst getName]]} {
+      continue
+    }
+    set value ""
+    foreach {reset_pin forced} {RESETN 0 SETN 1} {
+      if {[$inst findITerm $reset_pin] ne "NULL"
+          && [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/$reset_pin"]] eq "0"} {
+        set value $forced
+      }
+    }
+    if {$value eq ""} {
+      set d [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]]
+      if {$d in {0 1}} {
+        set value $d
+      }
+    }
+    if {$value ne ""} {
+      lappend found [list $inst $value]
+    }
+  }
+  if {![llength $found]} {
+    break
+  }
+  foreach entry $found {
+    lassign $entry inst value
+    dict set ::cleared [$inst getName] $pass
+    foreach {output level} [list Q $value QN [expr {1 - $value}]] {
+      if {[$inst findITerm $output] ne "NULL"} {
+        set pin [sta::find_pin "[$inst getName]/$output"]
+        set_case_analysis $level $pin
+        lappend case_pins $pin
+      }
+    }
+  }
+}
+foreach pin $case_pins {
+  unset_case_analysis $pin
+}
+utl::info FLW 1039 "ECO: [dict size $::cleared] of [llength $flops] flops cleared by reset within four edges."
+proc own_reset {inst} {
+  return [expr {[regexp {\$_SDFFE?_P[NP][01]P?_$} [$inst getName]] && [dict exists $::cleared [$inst getName]]}]
+}
+# The flop ahead of a flop on its chain, through hold buffers; NULL at the
+# chain's scan_in buffer.
+proc chain_previous {flop} {
+  set net [[$flop findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    if {[is_master $inst ^SDF]} {
+      return $inst
+    }
+    if {![is_master $inst ^BUFx] || [string match scan_in_buffer_* [$inst getName]]} {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+# The flop after a flop on its chain, through hold buffers
+proc chain_next {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_master $inst ^SDF] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[is_master $inst ^BUFx] && ![string match scan_out_buffer_* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+# Clock port behind a clock pin, through buffers, inverters and gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next "NULL"
+    foreach pin {CLK A} {
+      if {[[$driver getInst] findITerm $pin] ne "NULL"} {
+        set next [[[$driver getInst] findITerm $pin] getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+proc borrow_flop {tail} {
+  set port [clock_port $tail]
+  set best "NULL"
+  set best_distance 0
+  foreach flop $::scan_flops {
+    if {[dict exists $::tails [$flop getName]] || ![own_reset $flop] || [chain_next $flop] eq "NULL"
+        || [clock_port $flop] ne $port} {
+      continue
+    }
+    set d [distance [inst_xy $flop] [inst_xy $tail]]
+    if {$best eq "NULL" || $d < $best_distance} {
+      set best $flop
+      set best_distance $d
+    }
+  }
+  return $best
+}
+set ::scan_flops [lsearch -all -inline -regexp [lmap f $flops {expr {[is_master $f ^SDF] ? $f : ""}}] {.}]
+set first_chain [expr {[env_var_exists_and_non_empty SCAN_FIRST_CHAIN] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+# Every chain's last flop, found first, so that none is taken from its end
+set ::tails [dict create]
+for {set chain $first_chain} {$chain < $first_chain + $::env(SCAN_CHAINS)} {incr chain} {
+  set out_buffer [$block findInst scan_out_buffer_$chain]
+  if {$out_buffer ne "NULL"} {
+    set net [[$out_buffer findITerm A] getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[is_master [$driver getInst] ^SDF]} {
+        dict set ::tails [[$driver getInst] getName] 1
+        break
+      }
+      if {![is_master [$driver getInst] ^BUFx]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+set moved_tails {}
+for {set chain $first_chain} {$chain < $first_chain + $::env(SCAN_CHAINS)} {incr chain} {
+  set out_buffer [$block findInst scan_out_buffer_$chain]
+  if {$out_buffer eq "NULL"} {
+    utl::error FLW 1030 "ECO: no scan_out_buffer_$chain"
+  }
+  set tail_net [[$out_buffer findITerm A] getNet]
+  set tail "NULL"
+  set net $tail_net
+  while {$net ne "NULL" && $tail eq "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[is_master [$driver getInst] ^SDF]} {
+      set tail [$driver getInst]
+    } elseif {[is_master [$driver getInst] ^BUFx]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$tail eq "NULL"} {
+    utl::error FLW 1031 "ECO: no last flop found for scan chain $chain"
+  }
+  if {[own_reset $tail]} {
+    continue
+  }
+  # Walk back to the nearest flop with its own reset; `next` is the flop
+  # after it on the chain.
+  set next $tail
+  set candidate [chain_previous $tail]
+  set steps 1
+  while {$candidate ne "NULL" && ![own_reset $candidate] && $steps < 400} {
+    set next $candidate
+    set candidate [chain_previous $candidate]
+    incr steps
+  }
+  if {$candidate eq "NULL" || $steps >= 400} {
+    # None on the chain: the nearest such flop of the same clock is taken
+    # from another chain, as the stitch does; that chain is one shorter.
+    set candidate [borrow_flop $tail]
+    if {$candidate eq "NULL"} {
+      utl::warn FLW 1032 "ECO: scan chain $chain has no flop with its own reset, and none is left to take; its end stays [$tail getName]."
+      continue
+    }
+    set next [chain_next $candidate]
+    set steps "taken from another chain"
+  } else {
+    set steps "$steps back"
+  }
+  dict set ::tails [$candidate getName] 1
+  set candidate_in [[$candidate findITerm SI] getNet]
+  set candidate_out [[$candidate findITerm QN] getNet]
+  set next_si [$next findITerm SI]
+  set old_next_net [$next_si getNet]
+  # next takes candidate's place; candidate follows the old tail.
+  $next_si disconnect
+  $next_si connect $candidate_in
+  [$candidate findITerm SI] disconnect
+  [$candidate findITerm SI] connect $tail_net
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $candidate_out
+  if {$old_next_net ne $candidate_out} {
+    remove_unloaded $old_next_net
+  }
+  foreach inst [list $candidate $next $tail $out_buffer] {
+    note_edited $inst
+  }
+  lappend moved_tails "$chain: [$tail getName] -> [$candidate getName] ($steps)"
+}
+utl::info FLW 1033 "ECO: [llength $moved_tails] scan chains end on a flop with its own reset now."
+foreach line $moved_tails {
+  puts "  chain $line"
+}
+
+# Nets of the edited cells, for the parasitics and the route
+set ::edited_insts [lsort -unique $::edited_insts]
+foreach inst $::edited_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set ::edited_nets [$net getName] 1
+    }
+  }
+}
+set spef_read $spef
+if {[dict size $::edited_nets]} {
+  set listing $::env(RESULTS_DIR)/eco_edited_nets.txt
+  set handle [open $listing w]
+  puts $handle [join [dict keys $::edited_nets] \n]
+  close $handle
+  set spef_read $::env(RESULTS_DIR)/eco_base.spef
+  puts [exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/flow/ldpc_top/spef_filter.py $spef $spef_read $listing]
+}
+utl::info FLW 1034 "ECO: [llength $::edited_insts] cells edited, [dict size $::edited_nets] nets left to the placement estimate."
+
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $spef_read
 }
+
+# Slew at the engines' pins
+# The engine's views carry no max_transition, so the library's 320 ps
+# limit reached no engine pin: sign-off read 441 ps at u_engine_6/cfg_valid
+# after the second ECO, and flat timing lost 100 ps on that link path to the
+# first gate inside the engine, which the view's input checks (scalars,
+# written without an input slew) do not see. The limit is set on the
+# design, so that the repair below holds every engine pin to it too.
+set_max_transition 320 [current_design]
+
+# Hold at the engines' outputs
+# The engine's view holds one clock-to-output arc a pin, written from its
+# latest path: 369 ps from clk to res_data[95] at the slow corner, where
+# flat timing across the hierarchy read the earliest at 290 ps. On the
+# second ECO the top's hold at the link stages read 57.7 to 64.2 ps better
+# on the view than flat at the slow corner (190 endpoints, flat -11.3 ps at
+# worst) and 33.3 to 37.3 ps at the fast one (35 endpoints, -3.5 ps). For
+# the repair, the engines' arcs take an early derate in place of the SDC's
+# 0.95: with arcs of 370 ps (slow) and 225 ps (fast) those gaps call for
+# 0.776 and 0.784 at most, and 0.76 leaves 5 ps (ECO_ENGINE_EARLY_DERATE).
+set engine_cells [get_cells -filter "ref_name == ldpc_engine" *]
+if {[llength $engine_cells] != 8} {
+  utl::error FLW 1036 "ECO: [llength $engine_cells] engines found, not 8"
+}
+set engine_early [expr {[env_var_exists_and_non_empty ECO_ENGINE_EARLY_DERATE] ? $::env(ECO_ENGINE_EARLY_DERATE) : 0.76}]
+set_timing_derate -early -cell_delay $engine_early $engine_cells
+utl::info FLW 1035 "ECO: engine arcs at an early derate of $engine_early for the repair."
+
+# Setup at the engines' inputs
+# The view's input checks are scalars, written with no input slew and, by
+# the engine timed alone, against a later capture clock than the engine's
+# earliest: cfg_valid's setup check reads -29.4 ps in the view and -8.3 ps
+# from the engine alone. On the second ECO flat setup at engine pins read
+# 56 to 59 ps worse than the view where the pin's slew was 130 to 155 ps,
+# 66 to 71 ps at 195 to 250 ps, and up to 131 ps at 675 ps (28 endpoints,
+# all on the configuration lines from u_link_7). With the slew held under
+# 224 ps above, the repair times the engines' input checks with 70 ps more
+# setup uncertainty (ECO_ENGINE_SETUP_EXTRA), set on the engines' clock
+# pins; hold keeps the SDC's 8 ps there.
+set engine_clock_pins [get_pins -of_objects $engine_cells -filter "name == clk"]
+if {[llength $engine_clock_pins] != 8} {
+  utl::error FLW 1037 "ECO: [llength $engine_clock_pins] engine clock pins found, not 8"
+}
+set engine_setup_extra [expr {[env_var_exists_and_non_empty ECO_ENGINE_SETUP_EXTRA] ? $::env(ECO_ENGINE_SETUP_EXTRA) : 70}]
+set_clock_uncertainty -setup [expr {30 + $engine_setup_extra}] $engine_clock_pins
+set_clock_uncertainty -hold 8 $engine_clock_pins
+utl::info FLW 1038 "ECO: engine input checks with $engine_setup_extra ps more setup uncertainty for the repair."
 
 set block [ord::get_db_block]
 
@@ -180,7 +630,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_gates} {
+      && [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_gates && $inst ni $::edited_insts} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -359,6 +809,12 @@ foreach net [$block getNets] {
 }
 foreach net $pin_nets {
   dict set touched [$net getName] $net
+}
+foreach name [dict keys $::edited_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
 }
 # The resized gates' nets are routed again, and only they may be clock nets.
 set gate_nets {}

@@ -55,6 +55,7 @@ TOP_VARIANT ?= eco
 include flow/flow.mk
 include flow/top.mk
 include flow/ldpc_top/eco.mk
+include flow/ldpc_top/eco_route.mk
 include scripts/checks.mk
 include scripts/own.mk
 include flow/signoff.mk
@@ -63,6 +64,6 @@ include scripts/virus/virus.mk
 
 # Layout picture of the handed-off top, from its GDS
 .PHONY: top-handoff-picture
-top-handoff-picture: $(TOP_STAMPS)/$(if $(filter eco,$(TOP_VARIANT)),eco,final).done
+top-handoff-picture: $(TOP_STAMPS)/$(if $(filter eco,$(TOP_VARIANT)),eco_route,final).done
 	klayout -b -r $(PROJECT_ROOT)/flow/common/gds_picture.py \
 	  -rd gds=$(TOP_HANDOFF_RESULTS)/6_final.gds -rd image=$(TOP_ROUTED_PICTURE) -rd width=2000 -rd hide=80,90

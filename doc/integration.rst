@@ -320,10 +320,11 @@ scan flop has only QN), so the pattern tools must read the chain order and
 inversions from the netlist.
 
 Outside shift, each ``scan_out`` bit follows the last flop of its chain.
-Every chain now ends on a flop that reset clears, so a chip-level check of
-unknown values should find ``scan_out`` known once the resets have been
-held for the times above. In the build of the figures below they did not
-yet end so (see Open items).
+Every chain ends on a flop with a synchronous reset of its own that reset
+clears, so a chip-level check of unknown values should find ``scan_out``
+known once the resets have been held for the times above; the four-state
+check of the top's routed netlists found every ``scan_out`` bit known in
+idle and during register reads.
 
 Memory BIST
 -----------
@@ -341,11 +342,13 @@ so ``mbist_done`` and ``mbist_fail`` can also be read in ``STATUS``.
 Figures of record
 -----------------
 
-The figures below change with each build, and each names the sign-off run
-that gave it. The top's come from its second whole run (with ``--record``)
-on the routed top, and the engine's from its third whole run on the engine
-after its ECO. The run records of both levels (*ldpc_top: first sign-off
-runs* and *ldpc_engine: first sign-off run*) give the details.
+The figures below change with each build, and each names the run that gave
+it. The engine's come from its whole sign-off run with ``--record`` on the
+rebuilt engine (*ldpc_engine: the rebuild*), which read SIGNOFF PASS. The
+top's come from the build of commit cd3442b after its third ECO and the
+ECO's route stage (flow of commits ebd6bdc and 5a6f864; *ldpc_top: the
+build of commit cd3442b and its ECO*), and from that top's whole sign-off
+run with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -354,44 +357,46 @@ runs* and *ldpc_engine: first sign-off run*) give the details.
      - limit
      - value
      - run
-   * - top setup slack, slow corner
-     - 0 ps
-     - -62.8 ps, 75 endpoints
-     - top, second whole run
-   * - top hold slack, fast corner
-     - 0 ps
-     - -5.2 ps, 7 endpoints
-     - top, second whole run
-   * - top power, default workload
-     -
-     - 659.8 mW (eight engines at 81.65 mW)
-     - top, second whole run
-   * - top static IR drop, VDD / VSS
-     - 2.0%
-     - 2.24% / 2.59%
-     - top, second whole run
    * - engine setup / hold slack
      - 0 ps
-     - +11.1 ps / +6.4 ps
-     - engine, third whole run
-   * - engine power, default workload
+     - +12.7 ps / +2.6 ps
+     - engine, whole run
+   * - engine power, virus run
      -
-     - 81.6 mW
-     - engine, third whole run
-   * - engine static IR drop, VDD / VSS
+     - 82.36 mW
+     - engine, whole run
+   * - engine static IR drop, VDD / VSS, virus power
      - 0.4%
-     - 1.21% / 1.22%
-     - engine, third whole run
-
-These figures are being replaced by the sign-off run of the current build.
+     - 0.243% / 0.308%
+     - engine, whole run
+   * - top setup / hold slack
+     - 0 ps
+     - +10.9 ps / +3.3 ps in every mode and corner
+     - top, whole run
+   * - top power, virus run
+     -
+     - 663.6 mW (eight engines at 82.36 mW)
+     - top, whole run
+   * - top static IR drop, VDD / VSS, virus power
+     - 2.0%
+     - 1.70% / 1.63%
+     - top, whole run
+   * - skew across the hierarchy, core_clk
+     - 100 ps
+     - 74.3 ps slow, 74.0 ps fast
+     - the project's own script on the top
+   * - flat timing across the hierarchy
+     - 0 ps
+     - setup -56.1 ps in func and mbist at the slow corner; hold +3.0 ps
+       at the fast corner, +9.7 ps at the slow one
+     - the project's own script on the top
 
 Open items
 ----------
 
 The block is not signed off. Every item below is on the sign-off pending
-list, with the figure of the run named above. The last column gives what
-the current build changes against that cause, which its sign-off run has
-still to confirm.
+list with the figure of the runs named above, and the run records give the
+details.
 
 .. list-table::
    :header-rows: 1
@@ -399,83 +404,30 @@ still to confirm.
    * - item
      - figure
      - cause
-     - current build
-   * - engine IR drop
-     - 1.21% VDD, 1.22% VSS against 0.4% (8.5 mV at the table SRAM)
-     - rails and vias between the M5 straps at strong cells and at the table
-       SRAM
-     - rebuilt engine with seven M5 pairs over the table SRAM, which passed
-       its own whole sign-off run
-   * - top IR drop
-     - 2.24% VDD, 2.59% VSS against 2.0% (15.6 mV at ``u_engine_5``,
-       18.2 mV at ``u_engine_3``)
-     - each engine's power is fed in at one node near its middle
-     - dense M8, 13 bump columns and the engines' own M7 pairs
-   * - top setup
-     - -62.8 ps at the slow corner on 75 endpoints, and -2.7 ps on
-       ``scan_out[203]``
-     - link wires of up to 250 um into the outer engines with no repeater
-     - a driver level with every engine input pin, BUFx6f at every engine
-       output, and the ECO's repair
-   * - top hold
-     - -5.2 ps at the fast corner on 7 endpoints
-     - collector to a link stage's scan input, with no repair after global
-       route
-     - the ECO's repair on the routed database, with 5 ps of margin
-   * - top slew and capacitance
-     - 2,010 pins over 320 ps at the slow corner, 116 gates over their
-       capacitance limit (58 fF against 46 fF)
-     - the same unrepeated link nets
-     - the same drivers
-   * - port skew
-     - 113 ps against 47 ps at the slow corner
-     - the ``in_`` pin stage is clocked up to 200 ps after the ``out_``
-       stage, at the two ends of the central channel
-     - the top's own clock tree, with every tap, gated stage and engine
-       balanced to one mean arrival
-   * - clock slew
-     - 181 ps against 60 ps at the typical corner on 7 clock pins
-     - clock pins of the ``out_`` stage
-     - the same clock tree
-   * - skew across the hierarchy
-     - 190.1 ps at the slow corner and 142.2 ps at the fast one, against
-       100 ps
-     - the top's own flops, 577.8 to 767.9 ps at the slow corner
-     - the same clock tree
-   * - flat timing across the hierarchy
-     - setup -271.0 ps at the slow corner, hold -9.3 ps at the fast one
-     - the unrepeated link wires and the skew above
-     - the link drivers and the clock tree
-   * - top detailed route and LVS
-     - 1,759 routing violations (900 of them M6 shorts of the outer links
-       with the inner engines), 50 shorts
-     - the outer links cross the inner engines' M6 band
-     - the engine's routing view and the top's own M5 obstruction
-   * - top global route
-     - 2,412 gcells of overflow on M6 and M7
-     - the same crossing, left to the detailed router
-     - the same view and 30 congestion iterations, with the flow stopped
-       on any overflow (none at the current build's global route)
-   * - top DRC
-     - 14 M9 straps 16 um wide against 2 um (M9.W.5), and spacing, cut and
-       bend errors where the router left violations
-     - each bump column drawn as one pad-wide strap
-     - three 2 um M9 straps under each column
-   * - central channel
-     - 12.024 um against 12 um
-     - the north engines stand on the row grid
-     - engine rows placed 44 rows (11.88 um) apart
-   * - ``scan_out`` after reset
-     - unknown in the four-state check of the routed netlists (13 of 15
-       passed)
-     - each chain's last flop holds data that no reset clears
-     - every chain ends on a flop that reset clears
+   * - slew at the outer engines' link pins
+     - 88 pins over 320 ps at the slow corner (75 at the typical, 68 at
+       the fast), 86 of them link pins of ``u_engine_0``, 1, 6 and 7; 730 ps
+       at ``u_engine_0/cfg_data[13]``
+     - the link wires from the spine's drivers to the outer engines (kept
+       from buffering) took M2 and M3 detours in the top's route (one ran
+       134 um on M2); the engines' views carry no slew
+       limit, so only the design-level limit in the mode constraints shows
+       them
+   * - flat setup across the hierarchy
+     - -56.1 ps at the slow corner (func and mbist), on the configuration
+       lines into ``u_engine_0``
+     - synthesis merged the eight links' identical configuration pipes
+       into ``u_link_7``'s, so one flop drives all eight engines across the
+       die, and the slew above
    * - virus memory access
      - 63.9% of cycles on the posterior banks and 32% on the check-node
-       macros, against 80%
+       macros, against 80% (bounds of 69.1% and 35.1%)
      - one posterior access a cycle, and three edge-word accesses per edge
        slice over four macros
-     - none, a listed miss (specification, section Macro access)
+   * - release
+     - no release 1.0
+     - the top is not signed off, and no ``make signoff`` from a clean
+       checkout has run through the top
 
 Known limits
 ------------

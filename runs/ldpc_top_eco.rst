@@ -215,3 +215,174 @@ signoff/ldpc_engine.toml -j 4 --record``, beside the top's runs) read
 SIGNOFF PASS, 28 checks, and wrote the same 18 figures as the rebuild's
 record (``runs/signoff.csv`` unchanged). With it under ``build/signoff``,
 the top's ``levels`` check passed on the second ECO (``--only levels``).
+
+Third ECO (flow of commit ebd6bdc)
+----------------------------------
+
+Diagnosis on the second ECO, from its routed netlists and SPEF (``sta``
+sessions, one corner each, in the cache's probe folder; not committed):
+
+- Every flat setup miss (28 endpoints at SS, -94.8 ps at worst) ends on an
+  engine's configuration or activity input and starts at
+  ``u_link_7.u_table`` or ``u_link_7.u_control``. Flat synthesis merged the
+  eight links' identical side-band pipes into ``u_link_7``'s (74 table flops
+  in ``u_link_7``, none in ``u_link_0``, in a Yosys run on the RTL), so one
+  flop drives all eight engines across the die.
+- At ``u_engine_6/cfg_valid`` the link wire arrives with 441 ps of slew
+  (147 ps of wire delay from ``link_drive_6_623``). Sign-off did not flag it:
+  the library's 320 ps limit is a ``default_max_transition`` of the cell
+  libraries, and the engine's view has none. Flat timing pays for it in the
+  engine's first buffer (250.7 ps with the wire, against 27.5 ps in the
+  engine timed alone).
+- Beyond the slew, the view's input checks are optimistic: flat setup at
+  engine pins read 56 to 59 ps worse than the view where the pin's slew was
+  130 to 155 ps, 66 to 71 ps at 195 to 250 ps and 131 ps at 675 ps. The
+  view's setup check at ``cfg_valid`` is -29.4 ps; the engine timed alone
+  gives -8.3 ps against its earliest capture clock.
+- Flat hold misses (190 endpoints at SS, 35 at FF) all run from engine
+  outputs into the link stages. The view holds one clock-to-output arc a
+  pin, its latest path (369 ps from ``clk`` to ``res_data[95]`` at SS),
+  while the earliest path is 290 ps: the view's hold slack at those
+  endpoints was 57.7 to 64.2 ps above the flat one at SS and 33.3 to
+  37.3 ps at FF. In the engine alone the earliest arrival at an output is
+  0.83 (SS) to 0.85 (FF) of the latest.
+- ``out_first`` (-17.2 ps) is the AND of ``out_data[128]`` and ``out_valid``
+  (an OR3 of their inverted outputs), placed in the spine beside
+  ``out_valid``'s register, 113 um west of ``out_data[128]``'s: the path ran
+  west and back east to the port (82 and 128 ps of wire at SS).
+- The seven unknown ``scan_out`` bits end on ``u_collector.a_data``
+  registers, which have no reset: their D is constant while reset holds the
+  enable low, so the stitch took them, and they load unknown data from the
+  first cycle after reset.
+
+The third ECO (``flow/ldpc_top/eco.tcl`` of commit ebd6bdc): the gate of
+``out_first`` moved beside ``out_data[128]``'s register and the detour buffer
+removed; nine chains re-ended on the nearest flop with a synchronous reset
+of its own that reset clears (seven in their own chain, two taken from
+another chain); nets of the 36 edited cells kept the placement estimate
+(107 nets left out of the SPEF); a design-level max transition of 320 ps;
+for the repair only, an early derate of 0.76 on the engines' arcs and 70 ps
+more setup uncertainty at the engines' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before repair (estimate, with the engine models)
+     - setup -112.9 ps, hold -21.6 ps (503 endpoints), 1,237 slew pins
+   * - slew repair
+     - 684 slew and 5 capacitance violations; 895 buffers in 671 nets, 36 resized
+   * - setup repair (20 ps margin)
+     - 50 endpoints; 33 buffers, 196 resized; ended at -37.6 ps on ``u_engine_0/cfg_data[10]`` (RSZ-0062)
+   * - hold repair (5 ps margin)
+     - 548 endpoints; 629 buffers; +5.0 ps
+   * - after repair
+     - setup -37.6 ps (1 endpoint, with the 70 ps model), hold +5.0 ps, 91 slew pins
+   * - legalization
+     - 1,742 cells moved, 0.7 um on average, 88.3 um at most
+   * - global route
+     - 3,106 nets, no overflow, 3 min 38 s
+   * - detailed route, 12 threads, 8 passes
+     - 22,413, 1,422, 982, 80, 19, 15, 13, 12, 12 violations; 936,484 um of wire
+   * - final report (flow's SDC and views, SS)
+     - worst setup slack +8.7 ps, no TNS
+
+The ECO's route stopped at its pass limit with 12 markers around eight
+signal nets (3 shorts, 4 metal spacing, 3 end-of-line keep-out and 2 cut
+spacing markers on M2 to M5, in the spine and the central channel).
+Running the ECO again would repeat the same route, so a stage of its own
+(``flow/ldpc_top/eco_route.tcl``, commit 5a6f864) starts from the ECO's
+routed database, takes up those eight nets and routes again. The router
+kept the other wires (217 violations after its first pass, against 22,413
+in the ECO) but still went over the whole die in its first two passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - marker repair, first attempt
+     - killed after 50 min
+     - the kernel's out-of-memory kill (exit 137) while a CI run on a clean clone ran beside it; nothing written
+   * - marker repair, 12 threads
+     - 49 min, 26 GB
+     - 217, 152, ..., 3, 3, 0 violations; no antenna violation; fill placed
+
+Own scripts on the third ECO
+----------------------------
+
+The route stage changed wires only (its netlist equals the ECO's), so the
+four-state, scan and Vt runs read the ECO's netlist; flat timing ran on the
+ECO's SPEF in every mode and corner and again on the route stage's SPEF in
+func at SS, where it was stopped to leave memory to the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state on the netlists
+     - **pass**, 15 of 15: every control output and every ``scan_out`` bit known in idle and during register reads
+   * - scan shift of every chain
+     - **pass**: 276 of 276 chains
+   * - skew across the hierarchy
+     - **pass**: core_clk 74.3 ps at SS (488.0 to 562.3 ps), 74.0 ps at FF; reg_clk 4.5 ps
+   * - flat timing, route stage's SPEF
+     - **fail**: func SS setup -56.1 ps (TNS -79.6 ps), hold +11.6 ps
+   * - flat timing, ECO's SPEF
+     - **fail**: func and mbist SS setup -56.1 ps (TNS -82.5 ps), hold +9.7 ps; func and mbist FF setup +171.2 ps, hold +3.0 ps; shift SS +559.3 / +21.1 ps, FF +739.6 / +4.5 ps
+   * - SLVT share
+     - 4.89% (limit 28%)
+   * - utilization
+     - 79.81% placed, 80.09% routed (no target at the top)
+
+Flat hold now passes: the early derate on the engines' arcs brought 629
+hold buffers to the link stages. Flat setup fails on the configuration
+lines into ``u_engine_0``: its worst path runs from ``u_link_7.u_table.q[16]``
+through ``link_drive_0_11`` (BUFx6f), whose 172 um link wire the ECO's global
+route put on M2 and M3 with a 61 um detour south (134 um of M2), 379 ps to
+the engine's first buffer at 730 ps of slew. The link wires are kept from
+buffering, so the slew repair could not reach them, and setup repair, which
+saw 70 ps of margin less at the engine pins, ended at -37.6 ps on the same
+lines. The same net ran on M2 and M3 in the route stage's DEF and in the
+second ECO's (23 and 19 M2 segments), so the detour is the top's global
+route's, not the ECO's: ``-critical_nets_percentage 10 -resistance_aware``
+kept some link wires off M6 detours but not these. On the second ECO the
+same pins carried the same slew; no limit reached them then.
+
+Merged link pipes: a trial synthesis with the links' six side-band pipes
+kept as modules of their own (Yosys ``keep_hierarchy`` through
+``SYNTH_KEEP_MODULES``; ``(* keep *)`` on the registers did not stop the
+merge) gave 5,188 flops, and the placement's scan stitch stopped: 5,180
+flops need chains of 269, over 250 (FLW-0943). The top's 20 chains hold
+5,000. The trial was not kept.
+
+Sign-off run of the third ECO
+-----------------------------
+
+``signoff run signoff/ldpc_top.toml -j 10 --record`` on the route stage's
+database (09:19 to 10:10, alone on the machine but for the routed picture):
+SIGNOFF FAIL, 27 checks passed; failed: slack and electrical.
+
+- Passed: lock, size, placement, structure, design, grid, equiv, crossings,
+  macros, parasitics, corners, clocks, constrained, exceptions, sdc, power
+  (663.6 mW at the virus run), gatesim, rtl, bench, coverage, mutants, lvs,
+  ir (1.70% VDD, 11.9 mV; 1.63% VSS), routing (936,484 um), drc (3 of 3 in
+  612 of 3,060 windows, 49 minutes), levels and goals.
+- slack: 51 of 52 items; setup (+10.9 ps), hold (+3.3 ps) and every output
+  budget pass in func, shift and mbist at SS, TT and FF. The one failing
+  item is the pending row for ``out_first``'s budget, under which nothing
+  failed; the row is removed.
+- electrical: slew fails in every mode and corner, 88 pins at SS (75 at TT,
+  68 at FF), worst ``u_engine_0/cfg_data[13]`` at 730 ps and
+  ``u_engine_0/cfg_data[18]`` at 564 ps; 86 of the 88 are link pins of the
+  outer engines, and two are pins of top cells. Capacitance passes.
+- mutants passed, with four survivors named (``ldpc_activity.sv:42``,
+  ``ldpc_mbist.sv:97``, ``ldpc_canceller.sv:215``, ``ldpc_top.sv:185``);
+  the search for differences that no output uses stopped (Yosys killed,
+  exit -9) beside the routed picture's KLayout run. No test has been added
+  for the survivors yet.
+- The record in ``runs/signoff.csv`` now holds this run's figures for the
+  top (setup +0.010885 ns, hold +0.00327 ns, 663.598 mW, 936,484 um).

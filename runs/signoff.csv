@@ -23,16 +23,16 @@ ldpc_top,bench_virus_cycles,19481
 ldpc_top,bench_virus_end_ns,15465
 ldpc_top,bench_virus_posterior_rate_pct,63.9
 ldpc_top,bench_virus_start_ns,7102
-ldpc_top,cell_area_um2,4131.65
+ldpc_top,cell_area_um2,4427.9
 ldpc_top,core_area_um2,298788
 ldpc_top,die_area_um2,303750
 ldpc_top,excepted_endpoints,1586
 ldpc_top,exceptions,18
-ldpc_top,hold_slack_ns,-0.00523
+ldpc_top,hold_slack_ns,0.00327
 ldpc_top,max_delays_ns,2.823
 ldpc_top,period_ns,0.941
-ldpc_top,power_mw,659.841
-ldpc_top,setup_slack_ns,-0.062799
+ldpc_top,power_mw,663.598
+ldpc_top,setup_slack_ns,0.010885
 ldpc_top,synth_cells,13662
 ldpc_top,timed_endpoints,34920
-ldpc_top,wire_length_um,905012
+ldpc_top,wire_length_um,936484

@@ -75,3 +75,5 @@ ldpc_top_route_cd3442b,ldpc_top,route,-45.2,-305,-6.3,0,30,,,build of cd3442b; d
 ldpc_top_eco_grt_probe,ldpc_top,eco_global_route,,,,0,,,,incremental route of the ECO on the 1f66b41 top: 25% reserve did not end; no reserve 1110 nets in 293 s without overflow (30a68dd)
 ldpc_top_eco1,ldpc_top,eco,-37.2,-75,0.4,,0,,,first ECO of the cd3442b top (c328e9d): out_ gate ICGx8DC; route took up every net (13910 markers after pass 1) and ended clean; 91 slew pins; sign-off: LVS and routing pass
 ldpc_top_eco2,ldpc_top,eco,-20.1,-20,1.1,0,0,,,second ECO of the cd3442b top (c4ed1a0): link drivers free; slew margin 30%; setup margin 20 ps; full global route 3.5 min; route 7 passes to 0; sign-off --only: output setup -17.2 ps on out_first; slew 0
+ldpc_top_eco3,ldpc_top,eco,-37.6,-38,5.0,0,12,,,third ECO of the cd3442b top (ebd6bdc): engine arcs derated 0.76 early and 70 ps more setup uncertainty at engine pins for the repair; 629 hold buffers; out_first gate moved; 9 chains re-ended; setup and hold from the repair's model; route 9 passes to 12 markers
+ldpc_top_eco3_route,ldpc_top,eco_route,10.9,0,3.3,,0,,80.09,route stage of the third ECO (5a6f864): 8 marker nets routed again 49 min; whole sign-off: 27 pass; slew 88 pins (86 outer engine link pins 730 ps); flat setup -56.1 ps at SS; four-state 15 of 15

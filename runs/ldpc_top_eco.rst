@@ -382,7 +382,8 @@ SIGNOFF FAIL, 27 checks passed; failed: slack and electrical.
 - mutants passed, with four survivors named (``ldpc_activity.sv:42``,
   ``ldpc_mbist.sv:97``, ``ldpc_canceller.sv:215``, ``ldpc_top.sv:185``);
   the search for differences that no output uses stopped (Yosys killed,
-  exit -9) beside the routed picture's KLayout run. No test has been added
-  for the survivors yet.
+  exit -9) beside the routed picture's KLayout run. They are the four
+  kinds left on commit 5f9a5a6 and listed in ``runs/bench_mutants.rst``;
+  no new test was written for them.
 - The record in ``runs/signoff.csv`` now holds this run's figures for the
   top (setup +0.010885 ns, hold +0.00327 ns, 663.598 mW, 936,484 um).

@@ -55,9 +55,9 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (eleven runs); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; CI split into three lanes.
 
-Open, all listed in `signoff/pending`: slew at 86 link pins of the outer engines and at two other pins (88 at SS), whose wires the top's route laid on M2 and M3 detours; the top's flat setup (-56.1 ps at SS on configuration lines), for which synthesis must keep the eight links' configuration pipes apart within the top's 5,000 scan places, or the shared pipe must stand at the die's centre, and the top must be built again; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds). The ECO's own rules that the next build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), and link wires held to M6 in the global route.
+Open (slew, flat timing and the virus access rates are listed in `signoff/pending`): slew at 86 link pins of the outer engines and at two other pins (88 at SS), whose wires the top's route laid on M2 and M3 detours; the top's flat setup (-56.1 ps at SS on configuration lines), for which synthesis must keep the eight links' configuration pipes apart within the top's 5,000 scan places, or the shared pipe must stand at the die's centre, and the top must be built again; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels, the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds). The ECO's own rules that the next build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), and link wires held to M6 in the global route.
 
-CI: a clean clone of commit 5a6f864 passed `.ci/run` in 18 min 38 s (beside the top's route stage, which the kernel stopped for want of memory while both ran and which was run again alone; three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of commit 1f66b41 in 947 s on an idle machine. Later commits change records, documents, the sign-off pending list and this README only.
+CI: a clean clone of commit e270440 passed `.ci/run` in 16 min 40 s on an idle machine (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of commit 5a6f864 in 18 min 38 s beside the top's route stage, which the kernel stopped for want of memory while both ran and which was run again alone. Later commits change records and this README only.
 
 ## Layout of the repository
 

@@ -49,13 +49,19 @@ ci:
 ci-rest:
 	$(MAKE) --no-print-directory -j 1 test-model fourstate top-ci ci-function-engine THREADS=4
 
-# The top is handed off, signed off and checked after its ECO stage.
-TOP_VARIANT ?= eco
+# The top is handed off, signed off and checked after its ECO stage and the
+# link route stage (variant link); TOP_VARIANT=eco or base reads an earlier
+# database. TOP_LAST_STAGE is the stage that writes the variant.
+TOP_VARIANT ?= link
+TOP_LAST_STAGE = $(or $(TOP_LAST_STAGE_$(TOP_VARIANT)),final)
+TOP_LAST_STAGE_link = link_route
+TOP_LAST_STAGE_eco = eco_route
 
 include flow/flow.mk
 include flow/top.mk
 include flow/ldpc_top/eco.mk
 include flow/ldpc_top/eco_route.mk
+include flow/ldpc_top/link_route.mk
 include scripts/checks.mk
 include scripts/own.mk
 include flow/signoff.mk
@@ -64,6 +70,6 @@ include scripts/virus/virus.mk
 
 # Layout picture of the handed-off top, from its GDS
 .PHONY: top-handoff-picture
-top-handoff-picture: $(TOP_STAMPS)/$(if $(filter eco,$(TOP_VARIANT)),eco_route,final).done
+top-handoff-picture: $(TOP_STAMPS)/$(TOP_LAST_STAGE).done
 	klayout -b -r $(PROJECT_ROOT)/flow/common/gds_picture.py \
 	  -rd gds=$(TOP_HANDOFF_RESULTS)/6_final.gds -rd image=$(TOP_ROUTED_PICTURE) -rd width=2000 -rd hide=80,90

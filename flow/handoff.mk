@@ -10,7 +10,7 @@ HANDOFF_SCRIPTS = $(PROJECT_ROOT)/flow/handoff
 
 # The builds that are handed off. With HANDOFF_BUILDS empty, finished
 # results are taken as they stand and no stage of either flow runs.
-HANDOFF_BUILDS ?= engine-abstract top-$(if $(filter eco,$(TOP_VARIANT)),eco_route,final)
+HANDOFF_BUILDS ?= engine-abstract top-$(TOP_LAST_STAGE)
 HANDOFF_ENGINE_RESULTS ?= $(ENGINE_HANDOFF_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_HANDOFF_RESULTS)
 

@@ -42,7 +42,7 @@ endef
 SIGNOFF_TOP_BUILD = signoff-top-build
 .PHONY: signoff-top-build
 signoff-top-build: engine-abstract
-	$(MAKE) --no-print-directory top-$(if $(filter eco,$(TOP_VARIANT)),eco_route,final)
+	$(MAKE) --no-print-directory top-$(TOP_LAST_STAGE)
 
 $(eval $(call signoff_step,engine,engine-abstract,signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)))
 $(eval $(call signoff_step,scan-engine,engine-abstract,$(MAKE) --no-print-directory scan-sim))

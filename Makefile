@@ -50,10 +50,11 @@ ci-rest:
 	$(MAKE) --no-print-directory -j 1 test-model fourstate top-ci ci-function-engine THREADS=4
 
 # The top is handed off, signed off and checked after its ECO stage and the
-# link route stage (variant link); TOP_VARIANT=eco or base reads an earlier
-# database. TOP_LAST_STAGE is the stage that writes the variant.
-TOP_VARIANT ?= link
+# two link route stages (variant link2); TOP_VARIANT=link, eco or base reads
+# an earlier database. TOP_LAST_STAGE is the stage that writes the variant.
+TOP_VARIANT ?= link2
 TOP_LAST_STAGE = $(or $(TOP_LAST_STAGE_$(TOP_VARIANT)),final)
+TOP_LAST_STAGE_link2 = link_route2
 TOP_LAST_STAGE_link = link_route
 TOP_LAST_STAGE_eco = eco_route
 

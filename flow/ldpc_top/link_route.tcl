@@ -23,16 +23,19 @@
 # - every net that drives an input pin of an outer engine from a cell;
 # - every other signal net with a pin over LINK_ROUTE_SLEW (ps, 0.8 of the
 #   limit by default) at the slow corner on the ECO's extracted wires.
-# The stage reads ../eco/6_final.odb and writes 6_1_fill.odb and its SDC,
-# for the flow's final report and GDS in this variant.
+# The stage reads ../eco/6_final.odb (LINK_ROUTE_SOURCE names another
+# variant) and writes 6_1_fill.odb and its SDC, for the flow's final report
+# and GDS in this variant. LINK_ROUTE_OUTER=0 leaves out the outer engines'
+# links, so that only the nets over the floor are taken up.
 
 utl::set_metrics_stage "link_route__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../eco/6_final.odb ../eco/6_final.sdc
+set source [expr {[env_var_exists_and_non_empty LINK_ROUTE_SOURCE] ? $::env(LINK_ROUTE_SOURCE) : "eco"}]
+load_design ../$source/6_final.odb ../$source/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set spef $::env(RESULTS_DIR)/../eco/6_final.spef
+set spef $::env(RESULTS_DIR)/../$source/6_final.spef
 if {![file exists $spef]} {
   utl::error FLW 1101 "link route: no extracted parasitics at $spef"
 }
@@ -41,6 +44,9 @@ foreach corner $::env(CORNERS) {
 }
 
 set outer_engines {u_engine_0 u_engine_1 u_engine_6 u_engine_7}
+if {[env_var_equals LINK_ROUTE_OUTER 0]} {
+  set outer_engines {}
+}
 set slew_floor [expr {[env_var_exists_and_non_empty LINK_ROUTE_SLEW] ? $::env(LINK_ROUTE_SLEW) : 256}]
 set min_layer [expr {[env_var_exists_and_non_empty LINK_ROUTE_MIN_LAYER] ? $::env(LINK_ROUTE_MIN_LAYER) : "M6"}]
 set max_layer [expr {[env_var_exists_and_non_empty LINK_ROUTE_MAX_LAYER] ? $::env(LINK_ROUTE_MAX_LAYER) : "M7"}]
@@ -72,7 +78,7 @@ foreach name $outer_engines {
     }
   }
 }
-if {$link_count == 0} {
+if {$link_count == 0 && [llength $outer_engines]} {
   utl::error FLW 1103 "link route: no input links of the outer engines found"
 }
 
@@ -145,7 +151,11 @@ dict for {name net} $nets {
 }
 utl::info FLW 1106 "link route: [dict size $nets] nets taken up ($destroyed wires removed), routed globally on $min_layer-$max_layer."
 utl::teeStringBegin
-global_route -congestion_iterations 30 -allow_congestion -verbose
+set grt_args {}
+if {[env_var_equals LINK_ROUTE_INFINITE_CAP 1]} {
+  lappend grt_args -infinite_cap
+}
+global_route -congestion_iterations 30 -allow_congestion -verbose {*}$grt_args
 set route_log [utl::teeStringEnd]
 if {![regexp {Routed nets:\s+(\d+)} $route_log -> routed] || $routed < [dict size $nets]} {
   utl::error FLW 1116 "link route: the global router routed [expr {[info exists routed] ? $routed : "no"}] of [dict size $nets] nets"
@@ -290,5 +300,5 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../eco/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/../eco/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+file copy -force $::env(RESULTS_DIR)/../$source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/../$source/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc

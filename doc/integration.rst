@@ -345,10 +345,10 @@ Figures of record
 The figures below change with each build, and each names the run that gave
 it. The engine's come from its whole sign-off run with ``--record`` on the
 rebuilt engine (*ldpc_engine: the rebuild*), which read SIGNOFF PASS. The
-top's come from the build of commit cd3442b after its third ECO and the
-ECO's route stage (flow of commits ebd6bdc and 5a6f864; *ldpc_top: the
-build of commit cd3442b and its ECO*), and from that top's whole sign-off
-run with ``--record``.
+top's come from the build of commit cd3442b after its third ECO, the
+ECO's route stage and the two link route stages (flow of commits ebd6bdc,
+5a6f864, 5aa74c8 and cb54ca3; *ldpc_top: the build of commit cd3442b and
+its ECO*), and from that top's whole sign-off run with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,11 @@ run with ``--record``.
      - engine, whole run
    * - top setup / hold slack
      - 0 ps
-     - +10.9 ps / +3.3 ps in every mode and corner
+     - +11.1 ps / +2.0 ps in every mode and corner
+     - top, whole run
+   * - top slew
+     - 320 ps
+     - 316.7 ps at worst (``u_engine_6/scan_in[31]``, slow corner)
      - top, whole run
    * - top power, virus run
      -
@@ -383,20 +387,21 @@ run with ``--record``.
      - top, whole run
    * - skew across the hierarchy, core_clk
      - 100 ps
-     - 74.3 ps slow, 74.0 ps fast
+     - 74.5 ps slow, 72.6 ps fast
      - the project's own script on the top
    * - flat timing across the hierarchy
      - 0 ps
-     - setup -56.1 ps in func and mbist at the slow corner; hold +3.0 ps
-       at the fast corner, +9.7 ps at the slow one
+     - setup -42.2 ps in func and mbist at the slow corner; hold +2.0 ps
+       at the fast corner, +10.7 ps at the slow one
      - the project's own script on the top
 
 Open items
 ----------
 
-The block is not signed off. Every item below is on the sign-off pending
-list with the figure of the runs named above, and the run records give the
-details.
+The block is not signed off: both levels read SIGNOFF PASS, but the items
+below stay open. Every item below but the release is on the sign-off
+pending list with the figure of the runs named above, and the run records
+give the details.
 
 .. list-table::
    :header-rows: 1
@@ -404,21 +409,12 @@ details.
    * - item
      - figure
      - cause
-   * - slew at the outer engines' link pins
-     - 88 pins over 320 ps at the slow corner (75 at the typical, 68 at
-       the fast), 86 of them link pins of ``u_engine_0``, 1, 6 and 7; 730 ps
-       at ``u_engine_0/cfg_data[13]``
-     - the link wires from the spine's drivers to the outer engines (kept
-       from buffering) took M2 and M3 detours in the top's route (one ran
-       134 um on M2); the engines' views carry no slew
-       limit, so only the design-level limit in the mode constraints shows
-       them
    * - flat setup across the hierarchy
-     - -56.1 ps at the slow corner (func and mbist), on the configuration
-       lines into ``u_engine_0``
+     - -42.2 ps at the slow corner (func and mbist), the worst on a
+       configuration line into ``u_engine_6``
      - synthesis merged the eight links' identical configuration pipes
        into ``u_link_7``'s, so one flop drives all eight engines across the
-       die, and the slew above
+       die (416 ps of top buffers before the link driver on the worst path)
    * - virus memory access
      - 63.9% of cycles on the posterior banks and 32% on the check-node
        macros, against 80% (bounds of 69.1% and 35.1%)
@@ -426,8 +422,8 @@ details.
        slice over four macros
    * - release
      - no release 1.0
-     - the top is not signed off, and no ``make signoff`` from a clean
-       checkout has run through the top
+     - the top's flat setup misses, and no ``make signoff`` from a clean
+       checkout has run through the top's stages
 
 Known limits
 ------------

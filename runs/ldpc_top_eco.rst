@@ -387,3 +387,161 @@ SIGNOFF FAIL, 27 checks passed; failed: slack and electrical.
   no new test was written for them.
 - The record in ``runs/signoff.csv`` now holds this run's figures for the
   top (setup +0.010885 ns, hold +0.00327 ns, 663.598 mW, 936,484 um).
+
+Link route stages
+-----------------
+
+The third ECO left 88 pins over the 320 ps slew limit at SS, 86 of them
+input pins of the outer engines, whose wires run from link drivers in the
+spine, level with the pins, 172 um to the pins. The top's global route had
+laid many of them on detours: through the central channel on M2 (up to
+173 um), or on M6 with jogs of 50 to 120 um on M3 in the side channel.
+``u_engine_0/cfg_data[13]`` (730 ps) ran 169 um on M2 and 123 um on M3.
+Read from the ECO's routed database and sign-off's SPEF: of the 836 input
+pins of the outer engines, the 429 whose wire lay at least 90% on M6 and M7
+had a median slew of 153 ps at SS (298 ps at most, at 182 um). The flow's
+extraction gives the same slews as sign-off's (730.40 ps at that pin in
+both).
+
+OpenROAD has no layer range for a chosen signal net, but its global router
+keeps a non-leaf clock net (a CLOCK net without a register clock pin)
+within the clock layer range. The link route stage
+(``flow/ldpc_top/link_route.tcl``, commit 5aa74c8, variant ``link``) reads
+the ECO's database and takes up every net that drives an input of an outer
+engine from a cell (824) and every other signal net with a pin over 256 ps
+at SS on the ECO's extraction (26). It marks them CLOCK, with the clock
+range set to M6-M7, for their global route only; the router routes the
+nets without wires and counts the other nets' wires as used tracks. The
+detailed route keeps the other wires (it still passes over the whole die).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - trial global route (``LINK_ROUTE_STOP_BEFORE_DETAIL``)
+     - 850 nets, no overflow, 59 s; guides 83,863 um2 on M6, 6,155 on M7 and 5,291 on M1 to M5; 39 nets keep a guide over 20 um below M6
+   * - detailed route, 12 threads
+     - 3,783, 435, 376, 1, 0 violations in 54 minutes (29.5 GB); no antenna violation
+   * - final report (flow's SDC, SS)
+     - worst setup slack +9.6 ps, no TNS
+   * - slew with the mode SDC (design-level 320 ps), flow's SPEF, SS
+     - 26 pins over (88 before), worst ``u_engine_7/scan_in[23]`` at 467 ps (730 before)
+
+The 26 pins left were outer link pins and ``place15148/A``, which an outer
+engine's output drives. Their wires ran straight on M6 for 172 um but
+jogged 70 to 115 um on M5 or M7 at both ends, and the global router had
+laid those jogs: ``link_drive_7_978_net``'s guides left the pin's row in
+the spine, climbed 50 um on M5 and crossed at y = 199 um. The band's M6 was
+not full: a cut through the routed wires across those rows counts at most
+42 M6 wires in 5 um, against 78 tracks. Routed again alone with the
+router's capacity model, the 26 nets took 7,127 um (274 um each, against
+174 um straight), 7 of them with guides below M6; without it
+(``-infinite_cap``) they took 4,513 um, all on M6 but the pins' gcells.
+
+The second link route stage (``make top-link_route2``, variant ``link2``,
+commit cb54ca3) runs the same script on the first's database with
+``LINK_ROUTE_SOURCE=link LINK_ROUTE_OUTER=0 LINK_ROUTE_SLEW=320
+LINK_ROUTE_INFINITE_CAP=1``: the nets over the limit on the first's
+extraction, routed globally without the capacity model, then in detail.
+Those knobs were added after the first stage had run; with their defaults
+the script runs as it did, so the first stage's content stamp was carried
+over by hand rather than run again (the committed first-stage script of
+commit 5aa74c8 matched the stamp).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - selection on the first stage's SPEF
+     - 26 nets over 320 ps at SS
+   * - global route, ``-infinite_cap``
+     - 26 nets, 4,513 um, 39 s
+   * - detailed route, 12 threads (beside the first stage's sign-off run)
+     - 684, 135, 129, 0 violations in 66 minutes (29.9 GB); no antenna violation
+   * - final report (flow's SDC, SS)
+     - worst setup slack +9.65 ps, no TNS, no slew pin
+   * - slew with the mode SDC, flow's SPEF, SS
+     - **0 pins over 320 ps**
+
+Both stages change wires only: the netlists of ``link`` and ``link2`` are
+byte for byte the ECO's (``cmp``), so the four-state check (15 of 15) and
+the scan shift of every chain (276 of 276) on the ECO's netlist stand for
+them and were not run again.
+
+Sign-off of the first link route (``link``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ldpc_top.toml -j 10 --record`` (12:22 to 13:40,
+beside the second stage's detailed route): SIGNOFF OPEN, 28 checks passed,
+electrical open under the pending slew row: 26 pins over at SS, 16 at TT,
+15 at FF (467 ps at ``u_engine_7/scan_in[23]``). Setup +10.4 ps, hold
++1.8 ps (FF), every port budget passes; drc 3 of 3 in 77 minutes, lvs,
+routing (934,438 um, M6 240,000 um), ir 1.70%, power 663.6 mW. Its record
+line in ``runs/signoff.csv`` was replaced by the second stage's run.
+
+Own scripts on the link routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``link``
+     - ``link2``
+   * - skew across the hierarchy, core_clk
+     - 74.5 ps SS, 72.6 ps FF (pass)
+     - 74.5 ps SS, 72.6 ps FF (pass)
+   * - flat timing, func and mbist, SS
+     - **fail**: setup -60.7 ps (TNS -231.7 ps), hold +10.3 ps
+     - **fail**: setup -42.2 ps (TNS -158.0 ps), hold +10.7 ps
+   * - flat timing, func and mbist, FF
+     - setup +171.0 ps, hold +1.8 ps
+     - setup +170.7 ps, hold +2.0 ps
+   * - flat timing, shift
+     - pass (SS +559.0 / +20.4 ps, FF +739.6 / +4.5 ps)
+     - pass (SS +559.0 / +20.4 ps, FF +739.6 / +4.5 ps)
+   * - SLVT share
+     - 4.89%
+     - 4.89%
+   * - utilization
+     - 79.81% placed, 80.09% routed
+     - 79.81% placed, 80.09% routed
+
+The worst flat path after the first stage ended at
+``u_engine_6/cfg_data_pin[27]`` through a pin left at 395 ps of slew (233 ps
+in the engine's first buffer). After the second it runs from
+``u_link_7.u_table.q[24]`` through five top buffers (416 ps from the
+register to ``link_drive_6_608``), the link wire (186 ps into the engine's
+first buffer) and the engine's own four hold buffers on ``cfg_data`` (158 ps)
+to ``u_engine_6/cfg_data_pin[21]``: the merged configuration pipe, one flop
+for all eight engines across the die, is what is left. Keeping the pipes
+apart needs a new synthesis within the top's 5,000 scan places (above).
+
+Sign-off of the second link route (``link2``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first whole run on this database (14:12, stopped by hand after ten
+minutes) showed electrical failing only on the pending slew row, under
+which nothing failed any more; the row was removed and the run started
+again. ``signoff run signoff/ldpc_top.toml -j 10 --record`` (14:23 to
+15:33, beside the own scripts and a CI run on a clean clone of commit
+cb54ca3): **SIGNOFF PASS**, 29 checks passed; frozen, antenna, rebuilt,
+faults and record not applicable.
+
+- electrical: no pin over 320 ps in any mode or corner; worst
+  ``u_engine_6/scan_in[31]`` at 316.7 ps (SS), 296.9 ps (TT), 286.3 ps
+  (FF). Capacitance passes (3.8 fF at worst against 23.04).
+- slack: 51 of 51; setup +11.1 ps (``in_valid`` to the input pin stage),
+  hold +2.0 ps (FF), every port budget in func, shift and mbist.
+- drc 3 of 3 (258 rules, 612 sampled windows, 63 minutes), lvs, routing
+  (932,025 um, 240,077 um on M6; no router violation), ir 1.70% VDD
+  (11.9 mV at ``u_engine_0``), 1.63% VSS, power 663.6 mW, levels, goals and
+  the function checks.
+- mutants passed with the four survivors of earlier runs; their proof of
+  equivalence did not run (Yosys killed, exit -9, with the CI run beside
+  it), as on the third ECO's run.
+- ``runs/signoff.csv`` holds this run's figures for the top.
+
+The slew margin is thin (3.3 ps at ``u_engine_6/scan_in[31]``).

@@ -28,11 +28,11 @@ ldpc_top,core_area_um2,298788
 ldpc_top,die_area_um2,303750
 ldpc_top,excepted_endpoints,1586
 ldpc_top,exceptions,18
-ldpc_top,hold_slack_ns,0.00327
+ldpc_top,hold_slack_ns,0.002035
 ldpc_top,max_delays_ns,2.823
 ldpc_top,period_ns,0.941
-ldpc_top,power_mw,663.598
-ldpc_top,setup_slack_ns,0.010885
+ldpc_top,power_mw,663.6
+ldpc_top,setup_slack_ns,0.011125
 ldpc_top,synth_cells,13662
 ldpc_top,timed_endpoints,34920
-ldpc_top,wire_length_um,936484
+ldpc_top,wire_length_um,932025

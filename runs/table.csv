@@ -77,3 +77,5 @@ ldpc_top_eco1,ldpc_top,eco,-37.2,-75,0.4,,0,,,first ECO of the cd3442b top (c328
 ldpc_top_eco2,ldpc_top,eco,-20.1,-20,1.1,0,0,,,second ECO of the cd3442b top (c4ed1a0): link drivers free; slew margin 30%; setup margin 20 ps; full global route 3.5 min; route 7 passes to 0; sign-off --only: output setup -17.2 ps on out_first; slew 0
 ldpc_top_eco3,ldpc_top,eco,-37.6,-38,5.0,0,12,,,third ECO of the cd3442b top (ebd6bdc): engine arcs derated 0.76 early and 70 ps more setup uncertainty at engine pins for the repair; 629 hold buffers; out_first gate moved; 9 chains re-ended; setup and hold from the repair's model; route 9 passes to 12 markers
 ldpc_top_eco3_route,ldpc_top,eco_route,10.9,0,3.3,,0,,80.09,route stage of the third ECO (5a6f864): 8 marker nets routed again 49 min; whole sign-off: 27 pass; slew 88 pins (86 outer engine link pins 730 ps); flat setup -56.1 ps at SS; four-state 15 of 15
+ldpc_top_link,ldpc_top,link_route,10.4,0,1.8,0,0,,80.09,first link route of the third ECO (5aa74c8): 824 outer input links and 26 nets over 256 ps routed on M6-M7 (CLOCK layer range); route 54 min to 0; whole sign-off: 28 pass; slew 26 pins (467 ps); flat setup -60.7 ps at SS
+ldpc_top_link2,ldpc_top,link_route2,11.1,0,2.0,0,0,,80.09,second link route (cb54ca3): 26 nets over 320 ps routed on M6-M7 with -infinite_cap; route 66 min to 0; whole sign-off SIGNOFF PASS (29 checks); slew 316.7 ps at worst; flat setup -42.2 ps at SS

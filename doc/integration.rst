@@ -348,7 +348,8 @@ rebuilt engine (*ldpc_engine: the rebuild*), which read SIGNOFF PASS. The
 top's come from the build of commit cd3442b after its third ECO, the
 ECO's route stage and the two link route stages (flow of commits ebd6bdc,
 5a6f864, 5aa74c8 and cb54ca3; *ldpc_top: the build of commit cd3442b and
-its ECO*), and from that top's whole sign-off run with ``--record``.
+its ECO*), and from that top's whole sign-off run with ``--record``
+(SIGNOFF PASS; the ``--release`` run on it also reads SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1

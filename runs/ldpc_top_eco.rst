@@ -545,3 +545,9 @@ faults and record not applicable.
 - ``runs/signoff.csv`` holds this run's figures for the top.
 
 The slew margin is thin (3.3 ps at ``u_engine_6/scan_in[31]``).
+
+``signoff run signoff/ldpc_top.toml -j 10 --release`` on the same database
+at commit 2209f66 (15:34 to 16:30, alone on the machine): **SIGNOFF PASS**,
+30 checks passed (the record check among them); frozen, antenna, rebuilt
+and faults not applicable. The mutants' equivalence proof was killed again
+(Yosys, exit -9); the four survivors are those listed above.

@@ -8,7 +8,7 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off as a whole: both levels read SIGNOFF PASS, but the project's own flat timing across the hierarchy still misses setup at the top, and no release is declared. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff` and again in this checkout beside the top's runs, which let the top's `levels` check pass; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b, taken through three ECOs on its routed database, the ECO's route stage and two link route stages (`runs/ldpc_top_eco.rst`). The link route stages (commits 5aa74c8 and cb54ca3) take up the link wires to the outer engines, which the top's global route had laid on M2 and M3 detours (88 pins over the 320 ps slew limit, 730 ps at worst, after the third ECO), and route them again held to M6 and M7: the first took 850 nets and left 26 pins over, the second took those 26 without the global router's capacity model and left none. The second's database is the top of record. Its whole `signoff run --record` (`-j 10`) reads **SIGNOFF PASS**, 29 checks passed (setup +11.1 ps, hold +2.0 ps, slew at most 316.7 ps against 320, the deck in its 612 sampled windows, LVS, routing, IR 1.70%, power 663.6 mW, levels), after its pending slew row was removed. The project's own scripts on it: skew across the hierarchy passes (74.5 ps SS, 72.6 ps FF), its netlist is byte for byte the third ECO's, on which the four-state check (15 of 15) and the scan shift of all 276 chains pass, and flat timing passes hold in every mode and corner but misses setup by 42.2 ps in func and mbist at the slow corner (60.7 ps after the first link route, 56.1 ps after the ECO). That miss is what is left of a cause that no ECO on this build removes: synthesis merged the eight links' identical configuration pipes into `u_link_7`'s, so one flop drives all eight engines across the die (keeping them apart takes 5,180 scan flops against the 5,000 that the top's 20 chains of 250 hold).
+The design is not signed off as a whole: both levels read SIGNOFF PASS, but the project's own flat timing across the hierarchy still misses setup at the top, and no release is declared. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff` and again in this checkout beside the top's runs, which let the top's `levels` check pass; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b, taken through three ECOs on its routed database, the ECO's route stage and two link route stages (`runs/ldpc_top_eco.rst`). The link route stages (commits 5aa74c8 and cb54ca3) take up the link wires to the outer engines, which the top's global route had laid on M2 and M3 detours (88 pins over the 320 ps slew limit, 730 ps at worst, after the third ECO), and route them again held to M6 and M7: the first took 850 nets and left 26 pins over, the second took those 26 without the global router's capacity model and left none. The second's database is the top of record. Its whole `signoff run --record` (`-j 10`) reads **SIGNOFF PASS**, 29 checks passed (setup +11.1 ps, hold +2.0 ps, slew at most 316.7 ps against 320, the deck in its 612 sampled windows, LVS, routing, IR 1.70%, power 663.6 mW, levels), after its pending slew row was removed; `signoff run --release` on the same database (commit 2209f66) reads **SIGNOFF PASS** with 30 checks. The project's own scripts on it: skew across the hierarchy passes (74.5 ps SS, 72.6 ps FF), its netlist is byte for byte the third ECO's, on which the four-state check (15 of 15) and the scan shift of all 276 chains pass, and flat timing passes hold in every mode and corner but misses setup by 42.2 ps in func and mbist at the slow corner (60.7 ps after the first link route, 56.1 ps after the ECO). That miss is what is left of a cause that no ECO on this build removes: synthesis merged the eight links' identical configuration pipes into `u_link_7`'s, so one flop drives all eight engines across the die (keeping them apart takes 5,180 scan flops against the 5,000 that the top's 20 chains of 250 hold).
 
 ![routed engine](runs/ldpc_engine_routed.png)
 
@@ -55,7 +55,7 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (eleven runs); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; CI split into three lanes.
 
-Open (flat timing and the virus access rates are listed in `signoff/pending`): the top's flat setup (-42.2 ps at SS on configuration lines), for which synthesis must keep the eight links' configuration pipes apart within the top's 5,000 scan places, or the shared pipe must stand at the die's centre, and the top must be built again; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels (the top's chain now runs through three stages on its routed database, about four hours after the route stage), the top's `signoff run --release` and release 1.0; the virus access rates (listed with their bounds). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), and the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO).
+Open (flat timing and the virus access rates are listed in `signoff/pending`): the top's flat setup (-42.2 ps at SS on configuration lines), for which synthesis must keep the eight links' configuration pipes apart within the top's 5,000 scan places, or the shared pipe must stand at the die's centre, and the top must be built again; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels (the top's chain now runs through three stages on its routed database, about four hours after the route stage), and release 1.0; the virus access rates (listed with their bounds). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), and the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO).
 
 CI: a clean clone of commit cb54ca3 passed `.ci/run` in 21 min 56 s beside the top's whole sign-off run (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set); one of commit e270440 took 16 min 40 s on an idle machine. Later commits change run records, the integration notes, `signoff/pending` and this README only.
 

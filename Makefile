@@ -49,11 +49,13 @@ ci:
 ci-rest:
 	$(MAKE) --no-print-directory -j 1 test-model fourstate top-ci ci-function-engine THREADS=4
 
-# The top is handed off, signed off and checked after its ECO stage and the
-# two link route stages (variant link2); TOP_VARIANT=link, eco or base reads
-# an earlier database. TOP_LAST_STAGE is the stage that writes the variant.
-TOP_VARIANT ?= link2
+# The top is handed off, signed off and checked after its ECO stage, the
+# two link route stages and the threshold ECO (variant vt); TOP_VARIANT=link2,
+# link, eco or base reads an earlier database. TOP_LAST_STAGE is the stage
+# that writes the variant.
+TOP_VARIANT ?= vt
 TOP_LAST_STAGE = $(or $(TOP_LAST_STAGE_$(TOP_VARIANT)),final)
+TOP_LAST_STAGE_vt = vt_eco
 TOP_LAST_STAGE_link2 = link_route2
 TOP_LAST_STAGE_link = link_route
 TOP_LAST_STAGE_eco = eco_route
@@ -63,6 +65,7 @@ include flow/top.mk
 include flow/ldpc_top/eco.mk
 include flow/ldpc_top/eco_route.mk
 include flow/ldpc_top/link_route.mk
+include flow/ldpc_top/vt_eco.mk
 include scripts/checks.mk
 include scripts/own.mk
 include flow/signoff.mk

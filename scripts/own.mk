@@ -27,7 +27,7 @@ OWN_LIBERTY_fast = $(call own_liberty,FF)
 # Flow results
 # The latest database of each level, and its extracted SPEF where one exists.
 OWN_ENGINE_RESULTS ?= $(PROJECT_ROOT)/build/flow/ldpc_engine/results/asap7/ldpc_engine/base
-OWN_TOP_RESULTS ?= $(PROJECT_ROOT)/build/flow/ldpc_top/results/asap7/ldpc_top/$(or $(TOP_VARIANT),link2)
+OWN_TOP_RESULTS ?= $(PROJECT_ROOT)/build/flow/ldpc_top/results/asap7/ldpc_top/$(or $(TOP_VARIANT),vt)
 own_latest = $(lastword $(wildcard $(addprefix $(1)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 OWN_ENGINE_DB ?= $(call own_latest,$(OWN_ENGINE_RESULTS))
 OWN_TOP_DB ?= $(call own_latest,$(OWN_TOP_RESULTS))

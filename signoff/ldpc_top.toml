@@ -7,10 +7,10 @@ patience = 4
 
 [vars]
 engine_views = "build/flow/ldpc_engine/results/asap7/ldpc_engine/base"
-# The routed top after its ECO and the two link route stages
-# (make top-link_route2); "link" and "eco" read earlier databases, "base"
-# the route stage's.
-top_variant = "link2"
+# The routed top after its ECO, the two link route stages and the
+# threshold ECO (make top-vt_eco); "link2", "link" and "eco" read earlier
+# databases, "base" the route stage's.
+top_variant = "vt"
 
 [files]
 synth = "build/flow/ldpc_top/results/asap7/ldpc_top/base/1_2_yosys.v"

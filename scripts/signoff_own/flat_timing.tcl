@@ -133,6 +133,12 @@ if {![llength [all_clocks]]} {
   stop "$sdc defines no clock"
 }
 
+# FLAT_LOAD_ONLY=1 stops here, with the design linked and constrained, for
+# a script that sources this one (flow/ldpc_top/vt_swaps.tcl).
+if {[setting FLAT_LOAD_ONLY 0]} {
+  return
+}
+
 # Slack
 # Slack is taken in ps, the time unit of the ASAP7 Liberty files.
 set verdict PASS

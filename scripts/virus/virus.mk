@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VIRUS_BUILD ?= build/virus
 VIRUS_THREADS ?= 2
 VIRUS_ENGINE_NETLIST ?= build/flow/ldpc_engine/results/asap7/ldpc_engine/base/6_final.v
-VIRUS_TOP_NETLIST ?= build/flow/ldpc_top/results/asap7/ldpc_top/$(or $(TOP_VARIANT),link2)/6_final.v
+VIRUS_TOP_NETLIST ?= build/flow/ldpc_top/results/asap7/ldpc_top/$(or $(TOP_VARIANT),vt)/6_final.v
 VIRUS_BAD_WINDOW ?= tests/cases/virus_toggle/idle_window.json
 
 # design and bench

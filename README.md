@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command (the sign-off of record; only 
 | `make ci` | the test command: model checks, four-state check, signoff's function checks, engine flow through placement with `--early` and the floorplan check, top `--early` |
 | `make bench` | the testbench on the RTL, every run |
 | `make model` | regenerates the code table and the test cases |
-| `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`, `engine-eco`, `engine-abstract`, `top-grt`, `top-route`, then on the top's routed database `top-eco`, `top-eco_route`, `top-link_route` and `top-link_route2`) |
+| `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`, `engine-eco`, `engine-abstract`, `top-grt`, `top-route`, then on the top's routed database `top-eco`, `top-eco_route`, `top-link_route`, `top-link_route2` and `top-vt_eco`) |
 | `make handoff` | both levels' GDS, LEF, Liberty at three corners, netlist, SPEF and one self-contained SDC a mode, in `build/handoff` |
 | `make virus-toggle` | flop toggles of the virus against the workload, on the RTL and both netlists |
 | `make signoff` | builds every level and runs `signoff run` on both, the hand-off views and the project's own scripts (four-state on RTL and netlists, scan shift, own timing, skew, Vt and utilization, virus toggles); the engine's steps run while the top is built (`SIGNOFF_JOBS`, 3), failed steps are listed in `build/signoff_failed.txt` |

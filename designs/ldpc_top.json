@@ -80,7 +80,8 @@
       "+test=framing",
       "+test=backpressure",
       "+test=r2",
-      "+test=engines"
+      "+test=engines",
+      "+test=bist_fault +sram_fault=u_engine_3.u_cn_1 +sram_aggressor=129 +sram_victim=127"
     ]
   },
   "spec": "doc/specification.rst",

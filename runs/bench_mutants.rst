@@ -79,3 +79,101 @@ an activity counter bit that never clears (as 3), bit 0 of the BIST
 down-count address in engine 3 (as 96), the canceller's ``column_last``
 stuck at 0 (as 100, read from the RTL, not proved) and dispatch allowed in
 BIST mode (as 105). No new test was written for them.
+
+Survivors of the 5f9a5a6 draw
+-----------------------------
+
+The bench has a twelfth run, ``+test=bist_fault``, which is the most runs
+that sign-off allows. The macro models take an optional coupling fault. With
+``+sram_fault`` naming a macro instance and ``+sram_aggressor`` and
+``+sram_victim`` naming two of its words, a write that raises a bit of the
+aggressor word also raises that bit of the victim. Without these plusargs the
+models behave as before. The run plants a fault from word 129 to word 127 of
+CN1 in engine 3 and runs BIST twice with a core reset between. Each time it
+expects ``mbist_fail`` and ``STATUS.mbist_fail`` to be high at ``mbist_done``,
+no earlier than 2,560 cycles after reset, and both flags to hold until the
+next reset. A fault from a higher word to a lower one is found only by the
+descending March elements, which are the ones the address mutant cuts short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - 99
+     - bit 0 of the BIST down-count address stuck at 0 in engine 3
+     - caught by the new run ``+test=bist_fault``
+   * - 3
+     - bit 20 of the CN0 activity counter of engine 1 can never be set
+     - not caught, as it needs over a million counted accesses
+   * - 103
+     - the canceller's column counter steps past the last column
+     - proved to change no output of the canceller
+   * - 109
+     - dispatch allowed in BIST mode
+     - proved unobservable while ``mbist_en`` changes only in reset
+
+Mutant 99. On the RTL the new run passes, with ``mbist_done`` 2,575 cycles
+after reset and ``mbist_fail`` high after both BIST runs. On sign-off's own
+mutated netlist of this draw, with mutant 99 switched on, it fails::
+
+    BIST run 1: mbist_done 2575 cycles after reset, mbist_fail 0
+    BENCH FAIL: 4 errors, first: mbist_fail is low with a fault planted in u_engine_3.u_cn_1 (BIST run 1)
+
+A copy of the RTL with the one-line change, which puts the mutant in all
+eight engines, fails the run too, and there ``mbist_done`` rises after only
+2,067 cycles. The other eleven runs pass on the copy, as they passed on the
+drawn mutant in the last sign-off run. The fault sits in engine 3,
+so the same mutant drawn into another engine is caught only with the fault
+planted there.
+
+Mutant 3. Bit 20 of counter 3 (CN0) in engine 1 stays 0, so a read differs
+only once the counter has passed 2^20 = 1,048,576 counted accesses. No
+register presets a counter, and a clear or a core reset brings it back to 0.
+BIST accesses are not counted either. In a probe run outside the bench,
+counters 1 to 6 of engine 3 read 0 after a whole BIST run, while counter 0
+counted 2,579 cycles. With codewords kept in engines 0 and 1, the probe
+counted CN0 on 34.6% of 147,173 cycles, at about 10,900 core cycles per
+second of Verilator time. Reaching bit 20 would take about 3.0 million
+cycles, or about 280 s. Even an access on every cycle would need 1,048,576
+cycles, about 96 s, against 40 s for all twelve runs, so the mutant stays
+listed.
+
+The Specification, section Activity counters, says the accesses are taken
+from the chip enables at the macros. Under BIST those enables come from the
+BIST, so the sentence reads as if BIST accesses were counted, while the RTL
+counts the functional enables only. No test was written on this reading, and
+it is left for the design review.
+
+Mutant 103. The canceller's column counter steps from 71 to 72 after the last
+column, while the state still moves on to draining. Until the next start the
+counter is read only through the run condition, a valid lane stage or a fetch
+load, and none of these is active then. A k-induction proof in SymbiYosys
+(smtbmc with yices, depth 6, the lane clock gate modelled with its latch) put
+the written canceller beside the mutant, from a start of zeros with every
+input free, and all outputs agree in every cycle. Its invariant holds every
+other register equal and lets the two counters read 71 and 72 only while idle
+or draining. The same proof with a changed table address fails its base case
+in 3 steps. The proof's files are kept outside the project.
+
+Mutant 109. The pin stage of ``in_`` is held by the same mode flop that the
+mutant drops from the dispatch condition, so no word enters in BIST mode. The
+dispatch condition reaches nothing else than the pin stage's hold, which the
+mode already sets, and the engines are never idle in BIST. A proof in
+SymbiYosys (abc pdr) on the input link and the dispatcher, wired as in the
+top with every other input free, finds equal outputs while the mode changes
+only within the core reset. With the mode left free, a counterexample of four
+steps changes it outside reset. The Interface document leaves that case
+undefined (sections Memory BIST and Requests that meet), so no test may
+expect an outcome from it. The ``+test=bist`` run already offers a header for
+the whole BIST run, and the mutant stays listed.
+
+On the RTL all twelve runs pass through the bench script in 49.4 s, with 0.4 s
+for the new run. The machine was shared with layout jobs, and the eleven
+earlier runs took 53.1 s there before the change. Sign-off's design, bench
+and mutants checks on ``ldpc_top`` passed at four threads, with the note that
+the runs took 54 s in all. The mutant check caught 29 of 30 mutants over all
+modules and 18 of 20 in control logic (1,316 s), with survivors 3, 103 and
+109 as above. Coverage, gatesim and the engine's own configuration were not
+run.

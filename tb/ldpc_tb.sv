@@ -1078,6 +1078,59 @@ module ldpc_tb;
     check_result_counters("after BIST");
   endtask
 
+  // memory BIST with a planted fault
+
+  // The run's plusargs plant a coupling fault from a higher word of one macro to a lower one. Only the descending
+  // March elements can find it, so an address step that skips words there lets it through.
+  task automatic run_bist_fault();
+    string macro;
+    logic [31:0] data;
+    logic failed;
+    longint released;
+    longint deadline;
+    watchdog_cycles = 12000;
+    if (!$value$plusargs("sram_fault=%s", macro) || !$test$plusargs("sram_aggressor=") || !$test$plusargs("sram_victim=")) begin
+      error("bist_fault needs +sram_fault, +sram_aggressor and +sram_victim");
+      finish_run();
+    end
+    bist_mode = 1'b1;
+    power_on(1'b1);
+
+    for (int session = 0; session < 2; session++) begin
+      if (session > 0) begin
+        apply_reset(1'b1, 1'b0, minimum_reset_ns());
+        @(posedge clk);
+      end
+      released = cycle;
+      deadline = cycle + 5000;
+      while (!mbist_done && cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (!mbist_done) begin
+        error($sformatf("mbist_done did not rise within 5000 cycles (BIST run %0d)", session + 1));
+        continue;
+      end
+      $display("BIST run %0d: mbist_done %0d cycles after reset, mbist_fail %0d", session + 1, cycle - released, mbist_fail);
+      if (cycle - released < 2560) begin
+        error($sformatf("mbist_done %0d cycles after reset, too soon for 2560 March operations", cycle - released));
+      end
+      if (!mbist_fail) begin
+        error($sformatf("mbist_fail is low with a fault planted in %s (BIST run %0d)", macro, session + 1));
+      end
+      failed = mbist_fail;
+
+      // flags hold until the next reset
+      reg_fetch(ADDR_STATUS, data);
+      if (data[10:8] !== 3'b110) begin
+        error($sformatf("STATUS after BIST: mbist_fail, mbist_done, loaded read %03b, expected 110", data[10:8]));
+      end
+      wait_cycles(200);
+      if (!mbist_done || mbist_fail !== failed) begin
+        error("mbist_done or mbist_fail changed before the next reset");
+      end
+    end
+  endtask
+
   // register map and table loading
 
   task automatic run_registers();
@@ -1785,6 +1838,7 @@ module ldpc_tb;
       "workload": run_workload();
       "virus": run_virus();
       "bist": run_bist();
+      "bist_fault": run_bist_fault();
       "registers": run_registers();
       "reset_core": run_reset(1'b1, 1'b0);
       "reset_reg": run_reset(1'b0, 1'b1);

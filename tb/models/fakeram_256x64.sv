@@ -11,10 +11,42 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
+  // planted fault
+  // With +sram_fault naming this instance (a dotted part of its path) and +sram_aggressor and +sram_victim naming two
+  // words, a write that raises a bit of the aggressor raises the same bit of the victim. Without them the model is plain.
+  bit fault_planted = 1'b0;
+  logic [7:0] fault_aggressor = '0;
+  logic [7:0] fault_victim = '0;
+  string fault_part;
+  int aggressor_word;
+  int victim_word;
+
+  function automatic bit path_has(input string path, input string part);
+    for (int start = 0; start + part.len() <= path.len(); start++) begin
+      if (path.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    if ($value$plusargs("sram_fault=%s", fault_part) && path_has({$sformatf("%m"), "."}, {".", fault_part, "."})
+        && $value$plusargs("sram_aggressor=%d", aggressor_word) && $value$plusargs("sram_victim=%d", victim_word)) begin
+      fault_planted = 1'b1;
+      fault_aggressor = 8'(aggressor_word);
+      fault_victim = 8'(victim_word);
+      $display("fault planted in %m: a write that raises a bit of word %0d raises it in word %0d", aggressor_word, victim_word);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (fault_planted && addr_in == fault_aggressor && addr_in != fault_victim) begin
+          memory[fault_victim] <= memory[fault_victim] | (wd_in & ~memory[addr_in]);
+        end
       end
       rd_out <= memory[addr_in];
     end

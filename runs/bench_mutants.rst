@@ -155,7 +155,13 @@ the written canceller beside the mutant, from a start of zeros with every
 input free, and all outputs agree in every cycle. Its invariant holds every
 other register equal and lets the two counters read 71 and 72 only while idle
 or draining. The same proof with a changed table address fails its base case
-in 3 steps. The proof's files are kept outside the project.
+in 3 steps. The proof and this control are kept in
+``tests/cases/mutant_proofs/`` with the proof of mutant 109 below.
+``make mutant-proofs`` makes the mutant copies from the current RTL and passes
+only when both proofs pass and every run meant to fail does fail. It passed in
+228 s at two threads, with 169 s for this proof and 5 s for the control. With
+the control expected to pass instead, the target read FAIL and named the
+control.
 
 Mutant 109. The pin stage of ``in_`` is held by the same mode flop that the
 mutant drops from the dispatch condition, so no word enters in BIST mode. The
@@ -164,10 +170,13 @@ mode already sets, and the engines are never idle in BIST. A proof in
 SymbiYosys (abc pdr) on the input link and the dispatcher, wired as in the
 top with every other input free, finds equal outputs while the mode changes
 only within the core reset. With the mode left free, a counterexample of four
-steps changes it outside reset. The Interface document leaves that case
-undefined (sections Memory BIST and Requests that meet), so no test may
-expect an outcome from it. The ``+test=bist`` run already offers a header for
-the whole BIST run, and the mutant stays listed.
+steps changes it outside reset. ``make mutant-proofs`` runs both, with the two
+dispatch conditions taken from the top's RTL, and covers a header sent by both
+copies and a header waiting in BIST mode. There the proof passed in 57 s, the
+free run failed at step 4 and both covers were reached. The Interface document
+leaves that case undefined (sections Memory BIST and Requests that meet), so
+no test may expect an outcome from it. The ``+test=bist`` run already offers a
+header for the whole BIST run, and the mutant stays listed.
 
 On the RTL all twelve runs pass through the bench script in 49.4 s, with 0.4 s
 for the new run. The machine was shared with layout jobs, and the eleven

@@ -83,6 +83,7 @@ The project needs the machine's `signoff` command (the sign-off of record; only 
 |---|---|
 | `make ci` | the test command: model checks, four-state check, signoff's function checks, engine flow through placement with `--early` and the floorplan check, top `--early` |
 | `make bench` | the testbench on the RTL, every run |
+| `make mutant-proofs` | SymbiYosys proofs from `tests/cases/mutant_proofs` that mutants 103 and 109 change no output, with the controls that must fail, on mutated copies of the current RTL made in `build/checks/mutant_proofs` |
 | `make model` | regenerates the code table and the test cases |
 | `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`, `engine-eco`, `engine-abstract`, `top-grt`, `top-route`, then on the top's routed database `top-eco`, `top-eco_route`, `top-link_route`, `top-link_route2` and `top-vt_eco`) |
 | `make handoff` | both levels' GDS, LEF, Liberty at three corners, netlist, SPEF and one self-contained SDC a mode, in `build/handoff` |

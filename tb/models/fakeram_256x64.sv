@@ -12,8 +12,10 @@ module fakeram_256x64 (
   logic [63:0] memory [256];
 
   // planted fault
-  // With +sram_fault naming this instance (a dotted part of its path) and +sram_aggressor and +sram_victim naming two
-  // words, a write that raises a bit of the aggressor raises the same bit of the victim. Without them the model is plain.
+  // With +sram_fault naming this instance (the end of a dotted part of its path) and +sram_aggressor and +sram_victim
+  // naming two words, a write that raises a bit of the aggressor raises the same bit of the victim. Without them the
+  // model is plain. The part is not matched from a dot, because gate-level benches may prefix the engine's instance
+  // name (u_u_engine_3).
   bit fault_planted = 1'b0;
   logic [7:0] fault_aggressor = '0;
   logic [7:0] fault_victim = '0;
@@ -31,7 +33,7 @@ module fakeram_256x64 (
   endfunction
 
   initial begin
-    if ($value$plusargs("sram_fault=%s", fault_part) && path_has({$sformatf("%m"), "."}, {".", fault_part, "."})
+    if ($value$plusargs("sram_fault=%s", fault_part) && path_has({$sformatf("%m"), "."}, {fault_part, "."})
         && $value$plusargs("sram_aggressor=%d", aggressor_word) && $value$plusargs("sram_victim=%d", victim_word)) begin
       fault_planted = 1'b1;
       fault_aggressor = 8'(aggressor_word);

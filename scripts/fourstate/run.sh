@@ -54,9 +54,10 @@ fail() {
 }
 
 # Icarus 13 cannot parse parts of the RTL, so --yosys hands it Yosys's elaboration instead.
-# The hierarchy is kept because Icarus needs minutes for the flattened design.
+# The hierarchy is kept because Icarus needs minutes for the flattened design. SYNTHESIS leaves
+# out the macro models' fault setup, which the Yosys front end cannot read.
 if [ "$frontend" = yosys ]; then
-  yosys -q -l "$build/yosys.log" -p "read_slang --keep-hierarchy --top ldpc_top ${sources[*]}; proc; bwmuxmap; demuxmap; opt_clean; write_verilog -noattr $build/elaborated.v" \
+  yosys -q -l "$build/yosys.log" -p "read_slang -D SYNTHESIS --keep-hierarchy --top ldpc_top ${sources[*]}; proc; bwmuxmap; demuxmap; opt_clean; write_verilog -noattr $build/elaborated.v" \
     > /dev/null 2>&1 || fail "Yosys could not elaborate the sources, see $build/yosys.log"
   sources=("$build/elaborated.v")
 fi

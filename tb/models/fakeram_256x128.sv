@@ -19,6 +19,9 @@ module fakeram_256x128 (
   bit fault_planted = 1'b0;
   logic [7:0] fault_aggressor = '0;
   logic [7:0] fault_victim = '0;
+  // Yosys reads these models for the four-state check, and its front end takes no string
+  // methods or plusargs, so the fault setup is left out of that read.
+`ifndef SYNTHESIS
   string fault_part;
   int aggressor_word;
   int victim_word;
@@ -41,6 +44,7 @@ module fakeram_256x128 (
       $display("fault planted in %m: a write that raises a bit of word %0d raises it in word %0d", aggressor_word, victim_word);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (ce_in) begin

@@ -346,10 +346,10 @@ The figures below change with each build, and each names the run that gave
 it. The engine's come from its whole sign-off run with ``--record`` on the
 rebuilt engine (*ldpc_engine: the rebuild*), which read SIGNOFF PASS. The
 top's come from the build of commit cd3442b after its third ECO, the
-ECO's route stage and the two link route stages (flow of commits ebd6bdc,
-5a6f864, 5aa74c8 and cb54ca3; *ldpc_top: the build of commit cd3442b and
-its ECO*), and from that top's whole sign-off run with ``--record``
-(SIGNOFF PASS; the ``--release`` run on it also reads SIGNOFF PASS).
+ECO's route stage, the two link route stages and the threshold ECO (flow
+of commits ebd6bdc, 5a6f864, 5aa74c8, cb54ca3 and 0bcaba7; *ldpc_top: the
+build of commit cd3442b and its ECO*), and from that top's whole sign-off
+run with ``--record`` (SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -392,17 +392,17 @@ its ECO*), and from that top's whole sign-off run with ``--record``
      - the project's own script on the top
    * - flat timing across the hierarchy
      - 0 ps
-     - setup -42.2 ps in func and mbist at the slow corner; hold +2.0 ps
-       at the fast corner, +10.7 ps at the slow one
+     - setup +7.1 ps at the slow corner, hold +2.0 ps at the fast corner,
+       pass in every mode and corner
      - the project's own script on the top
 
 Open items
 ----------
 
-The block is not signed off: both levels read SIGNOFF PASS, but the items
-below stay open. Every item below but the release is on the sign-off
-pending list with the figure of the runs named above, and the run records
-give the details.
+The block is not signed off yet: both levels read SIGNOFF PASS and the
+project's own scripts pass, but the items below stay open. The virus
+access rates are on the sign-off pending list with the figures of the runs
+named above, and the run records give the details.
 
 .. list-table::
    :header-rows: 1
@@ -410,12 +410,6 @@ give the details.
    * - item
      - figure
      - cause
-   * - flat setup across the hierarchy
-     - -42.2 ps at the slow corner (func and mbist), the worst on a
-       configuration line into ``u_engine_6``
-     - synthesis merged the eight links' identical configuration pipes
-       into ``u_link_7``'s, so one flop drives all eight engines across the
-       die (416 ps of top buffers before the link driver on the worst path)
    * - virus memory access
      - 63.9% of cycles on the posterior banks and 32% on the check-node
        macros, against 80% (bounds of 69.1% and 35.1%)
@@ -423,8 +417,13 @@ give the details.
        slice over four macros
    * - release
      - no release 1.0
-     - the top's flat setup misses, and no ``make signoff`` from a clean
-       checkout has run through the top's stages
+     - no ``make signoff`` from a clean checkout has yet run through the
+       top's stages, which take more than one session
+   * - configuration lines into the engines
+     - flat setup margin of 7.1 ps at the slow corner
+     - synthesis merged the eight links' identical configuration pipes
+       into ``u_link_7``'s, so one flop drives all eight engines across the
+       die; the threshold ECO put 44 cells of those paths on SLVT
 
 Known limits
 ------------

@@ -551,3 +551,151 @@ at commit 2209f66 (15:34 to 16:30, alone on the machine): **SIGNOFF PASS**,
 30 checks passed (the record check among them); frozen, antenna, rebuilt
 and faults not applicable. The mutants' equivalence proof was killed again
 (Yosys, exit -9); the four survivors are those listed above.
+
+Threshold ECO (variant ``vt``)
+------------------------------
+
+After the second link route, flat timing missed setup on eight endpoints,
+all lines into the outer engines that start in the merged configuration
+pipe of ``u_link_7``. The engine's timing view hides part of each path, so
+the top's own sign-off read +11.1 ps where flat timing read -42.2 ps:
+
+.. code-block:: text
+
+   u_link_7.u_table.q[24]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)     85.6
+   _12294_/Y (INVx4_ASAP7_75t_R)                              55.9
+   place13419/Y, place13418/Y, wire15589/Y, max_length16555/Y 286.5
+   link_drive_6_608/Y (BUFx6f_ASAP7_75t_L)                    73.4
+   u_engine_6/hold11774/Y ... hold7917/Y (six hold buffers)  397.9
+   u_engine_6/cfg_data_pin[21]$_DFF_P_/D                     -42.2 slack
+
+A new synthesis that keeps the eight pipes apart does not fit the top's
+5,000 scan places (above), and a rebuild takes longer than a session. The
+top's part of these paths is a chain of buffers and one flop per line, most
+of them LVT or RVT, and each has an SLVT twin with the same outline, pins
+and metal (the twins differ only in the threshold implant). Swapping them
+changes no wire.
+
+The stage (``make top-vt_eco``, commit 0bcaba7) has two steps:
+
+- ``flow/ldpc_top/vt_swaps.tcl`` times the top flat in OpenSTA (the second
+  link route's netlist and SPEF, each engine copy's netlist and SPEF, one
+  mode a session at SS), takes the worst endpoint under a margin of 5 ps,
+  swaps every top LVT or RVT cell on its data path to SLVT (the launch
+  register included, the clock path left out), and goes on until every
+  endpoint under the margin has been taken once. func, mbist and shift
+  run in turn, each starting from the swaps before it.
+- ``flow/ldpc_top/vt_eco.tcl`` reads the second link route's routed
+  database and swaps the listed cells with ``swapMaster``, after checking
+  that each twin has the same outline, pins and routing-layer
+  obstructions. The flow's final report and GDS then run on the variant.
+
+The first attempt at the apply step stopped on that check, because it also
+compared the implant obstructions (``LVTN`` against ``SLVTN``), and the
+second on names, since the database keeps a bus register's brackets
+escaped. Both were fixed in the script before the run of record. With an
+instance that does not exist in the list, the apply step stops with
+``FLW-1203`` (exit 2), and with a wrong master in the generator's input
+list the generator stops with ``FAIL: vt_swaps: ... is SDFHx1_ASAP7_75t_L,
+not SDFHx1_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second link route
+     - ``vt``
+   * - cells swapped
+     -
+     - 44 (10 BUFx6f, 9 SDFHx1, 9 BUFx16f, 4 BUFx3, 4 BUFx2, 3 INVx4, 3 BUFx4f, BUFx6f and BUFx12f of RVT)
+   * - flat setup, func and mbist, SS (generator)
+     - -42.2 ps, TNS -158.0 ps, 8 endpoints
+     - +7.1 ps
+   * - flat hold through the swapped cells, FF (trial with the first 40)
+     -
+     - +11.1 ps at worst
+   * - final report, flow's SDC, SS
+     - +9.65 ps
+     - +9.65 ps
+   * - SLVT share (own script)
+     - 4.89%
+     - 5.06%
+   * - netlist and SPEF
+     -
+     - 44 master names differ; the SPEF differs only in the date and those names
+
+The generator took about 4 minutes a mode, the apply step 2 minutes, and
+the final report and GDS 10 minutes.
+
+Sign-off of the threshold ECO (``vt``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two whole runs were lost before the run of record. The first (commit
+0bcaba7, ``-j 6``, 17:59) was killed by the kernel for memory at 18:10,
+beside the own scripts, a sign-off run of the bench and mutants only, and
+the engine's build on a clean clone. The second (commit c21aaa3, ``-j 10``,
+19:01) was killed the same way at 19:09, with only the clean clone's engine
+route beside it. A third (``-j 8``, alone) showed the cause of a gatesim
+failure and was stopped by hand: the bench's new ``bist_fault`` run failed
+on both netlists (22 of 24 items), because the gate-level bench names the
+engines ``u_u_engine_N`` and the model's path match began at a dot, so no
+fault was planted. The match was fixed in commit 705d569. On that run the
+host's used memory peaked at 47.7 of 48 GB (the mutants' proof in Yosys at
+12.9 GB, a routing tile in OpenROAD at 11.7 GB and the command itself at
+10.4 GB).
+
+``signoff run signoff/ldpc_top.toml -j 8 --record`` at commit 705d569
+(a work tree of that commit, 19:56 to 21:09, with a CI run beside it for
+its last 15 minutes): **SIGNOFF PASS**, 29 checks passed; frozen,
+antenna, rebuilt, faults and record not applicable.
+
+- slack: 51 of 51; setup +11.1 ps, hold +2.0 ps (FF), every port budget in
+  func, shift and mbist.
+- electrical: worst slew ``u_engine_6/scan_in[31]`` at 316.7 ps (SS).
+- drc 3 of 3 (612 sampled windows, 71 minutes), lvs, routing, ir 1.70% VDD
+  and 1.63% VSS, power 663.6 mW, levels and goals.
+- bench 16 of 16 and gatesim 24 of 24 with the twelve runs; mutants 29 of
+  30 over all modules and 18 of 20 in control logic, survivors 3, 103 and
+  109 (``runs/bench_mutants.rst``), mutant 99 caught by ``bist_fault``.
+- ``runs/signoff.csv`` holds this run's figures for the top; against the
+  second link route's run only the power's last digits changed (663.603
+  against 663.6 mW).
+
+Every figure of the command equals the second link route's, as expected
+from 44 swapped cells on paths the top's view already passed.
+
+Own scripts on the threshold ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f scripts/own.mk own-all LEVEL=top`` on ``vt`` (18:00 to 18:32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``link2``
+     - ``vt``
+   * - flat timing, func and mbist, SS
+     - **fail**: setup -42.2 ps (TNS -158.0 ps), hold +10.7 ps
+     - pass: setup +7.1 ps, hold +10.7 ps
+   * - flat timing, func and mbist, FF
+     - setup +170.7 ps, hold +2.0 ps
+     - setup +170.7 ps, hold +2.0 ps
+   * - flat timing, shift
+     - pass (SS +559.0 / +20.4 ps, FF +739.6 / +4.5 ps)
+     - pass (SS +559.0 / +20.4 ps, FF +739.6 / +4.5 ps)
+   * - skew across the hierarchy, core_clk
+     - 74.5 ps SS, 72.6 ps FF
+     - 74.5 ps SS, 72.6 ps FF
+   * - SLVT share
+     - 4.89%
+     - 5.06%
+   * - utilization
+     - 79.81% placed, 80.09% routed
+     - 79.81% placed, 80.09% routed
+
+The four-state check on the ``vt`` netlists passed 15 of 15 (at commit
+0bcaba7, and again with the macro models of commit f59200e), and the scan
+shift passed on all 276 chains. The worst flat setup path is now inside an
+engine (+12.7 ps, as for the engine alone), and the configuration lines
+keep 7.1 ps. The ``top_flat_timing`` row of ``signoff/pending`` was removed.

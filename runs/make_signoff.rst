@@ -69,10 +69,53 @@ on one thread, so the second ``make signoff`` that would run the top's steps
 on the finished builds has not been started, and ``signoff run --release``
 has not been run on the top.
 
+Clean clone of commit 0bcaba7
+-----------------------------
+
+The top's chain now runs from synthesis through the final report, the ECO,
+the ECO's route stage, two link route stages and the threshold ECO. With the
+engine's 1 h 45 min, the top's 2 h 23 min to its final report and about
+5 hours of stages on its routed database, the whole target takes about ten
+hours on this machine, which is longer than a session. The run therefore
+spans sessions: ``build/`` of the clone is a link to a cache folder, and each
+stage's content stamp lets a later ``make signoff`` on the same clone go on
+from the last finished stage.
+
+A fresh clone of commit 0bcaba7 (``/work/release``, ``build/`` linked to an
+empty cache folder) started ``make signoff`` at 18:28 UTC on 26 December.
+
+.. list-table::
+   :header-rows: 1
+
+   * - invocation
+     - what ran
+     - how it ended
+   * - first, 18:28
+     - four-state on the RTL (41 s, pass); engine synthesis to global route
+       in 32 minutes (synthesis 2, floorplan 2, placement 8, tree 11, global
+       route 10)
+     - stopped by hand at the start of the engine's detailed route, because
+       the top's sign-off run of record in the working checkout needed the
+       machine's memory
+   * - second, 19:01, with the clone's processes at an OOM score of 500
+     - four-state on the RTL (55 s, pass); the engine's route stage again
+       from its global route
+     - the engine's global route was killed by the kernel for memory after
+       8 minutes (the top's sign-off run beside it peaked at 47.7 of 48 GB
+       used, and was killed too)
+   * - third, 21:17, the clone moved to commit f59200e (bench and four-state
+       fixes only, so every finished stage's content stamp stands)
+     - the engine's route stage again, then the rest of the target
+     - running when this record was written
+
+A make of the sign-off target uses most of the machine's memory at two
+points, the top's sign-off run (up to 40 GB at ``-j 8``, with its bench
+builds, gate-level runs and the mutants' proof) and the top's detailed
+routes (30 GB). They must not run beside each other, nor beside a second
+sign-off run.
+
 Open
 ----
 
 A single ``make signoff`` from a clean checkout through both levels, the top's
-release run and release 1.0 are still to be done. On this machine the
-engine's part takes 1 h 45 min and the top's build alone 2 h 23 min before
-its ECO, so the whole target needs most of a session.
+release run on it and release 1.0 are still to be done.

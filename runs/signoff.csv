@@ -31,7 +31,7 @@ ldpc_top,exceptions,18
 ldpc_top,hold_slack_ns,0.002035
 ldpc_top,max_delays_ns,2.823
 ldpc_top,period_ns,0.941
-ldpc_top,power_mw,663.6
+ldpc_top,power_mw,663.603
 ldpc_top,setup_slack_ns,0.011125
 ldpc_top,synth_cells,13662
 ldpc_top,timed_endpoints,34920

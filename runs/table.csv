@@ -79,3 +79,4 @@ ldpc_top_eco3,ldpc_top,eco,-37.6,-38,5.0,0,12,,,third ECO of the cd3442b top (eb
 ldpc_top_eco3_route,ldpc_top,eco_route,10.9,0,3.3,,0,,80.09,route stage of the third ECO (5a6f864): 8 marker nets routed again 49 min; whole sign-off: 27 pass; slew 88 pins (86 outer engine link pins 730 ps); flat setup -56.1 ps at SS; four-state 15 of 15
 ldpc_top_link,ldpc_top,link_route,10.4,0,1.8,0,0,,80.09,first link route of the third ECO (5aa74c8): 824 outer input links and 26 nets over 256 ps routed on M6-M7 (CLOCK layer range); route 54 min to 0; whole sign-off: 28 pass; slew 26 pins (467 ps); flat setup -60.7 ps at SS
 ldpc_top_link2,ldpc_top,link_route2,11.1,0,2.0,0,0,,80.09,second link route (cb54ca3): 26 nets over 320 ps routed on M6-M7 with -infinite_cap; route 66 min to 0; whole sign-off SIGNOFF PASS (29 checks); slew 316.7 ps at worst; flat setup -42.2 ps at SS
+ldpc_top_vt,ldpc_top,vt_eco,11.1,0,2.0,0,0,,80.09,threshold ECO (0bcaba7): 44 top cells on configuration lines swapped to SLVT twins by flat timing, no wire changed; whole sign-off at 705d569 SIGNOFF PASS (29 checks); flat setup +7.1 ps at SS (-42.2 before), hold +2.0 ps at FF; own scripts pass

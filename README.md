@@ -8,7 +8,7 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off as a whole: both levels read SIGNOFF PASS, but the project's own flat timing across the hierarchy still misses setup at the top, and no release is declared. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff` and again in this checkout beside the top's runs, which let the top's `levels` check pass; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b, taken through three ECOs on its routed database, the ECO's route stage and two link route stages (`runs/ldpc_top_eco.rst`). The link route stages (commits 5aa74c8 and cb54ca3) take up the link wires to the outer engines, which the top's global route had laid on M2 and M3 detours (88 pins over the 320 ps slew limit, 730 ps at worst, after the third ECO), and route them again held to M6 and M7: the first took 850 nets and left 26 pins over, the second took those 26 without the global router's capacity model and left none. The second's database is the top of record. Its whole `signoff run --record` (`-j 10`) reads **SIGNOFF PASS**, 29 checks passed (setup +11.1 ps, hold +2.0 ps, slew at most 316.7 ps against 320, the deck in its 612 sampled windows, LVS, routing, IR 1.70%, power 663.6 mW, levels), after its pending slew row was removed; `signoff run --release` on the same database (commit 2209f66) reads **SIGNOFF PASS** with 30 checks. The project's own scripts on it: skew across the hierarchy passes (74.5 ps SS, 72.6 ps FF), its netlist is byte for byte the third ECO's, on which the four-state check (15 of 15) and the scan shift of all 276 chains pass, and flat timing passes hold in every mode and corner but misses setup by 42.2 ps in func and mbist at the slow corner (60.7 ps after the first link route, 56.1 ps after the ECO). That miss is what is left of a cause that no ECO on this build removes: synthesis merged the eight links' identical configuration pipes into `u_link_7`'s, so one flop drives all eight engines across the die (keeping them apart takes 5,180 scan flops against the 5,000 that the top's 20 chains of 250 hold).
+The design is not signed off yet: both levels read SIGNOFF PASS and the project's own scripts pass at both levels on one set of builds, but the one `make signoff` from a clean checkout that signs the design off has not yet run through the top, and no release is declared. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff`; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through three ECOs on its routed database, the ECO's route stage, two link route stages and a threshold ECO (`runs/ldpc_top_eco.rst`). The link route stages (commits 5aa74c8 and cb54ca3) route the link wires to the outer engines again on M6 and M7, where the global route had laid them on M2 and M3 detours, and take the slew at the outer engines' pins from 88 pins over the 320 ps limit to none. Flat timing across the hierarchy still missed setup by 42.2 ps on eight configuration lines, because synthesis merged the eight links' configuration pipes into `u_link_7`'s and one flop drives all eight engines across the die. The threshold ECO (commit 0bcaba7, `make top-vt_eco`) finds the top's LVT and RVT cells on those paths by flat timing and swaps 44 of them to their SLVT twins, which have the same outline, pins and metal, so no wire changes; flat setup then reads +7.1 ps. Its database is the top of record. Its whole `signoff run --record` (`-j 8`, commit 705d569) reads **SIGNOFF PASS**, 29 checks passed (setup +11.1 ps, hold +2.0 ps, slew at most 316.7 ps against 320, the deck in its sampled windows, LVS, routing, IR 1.70%, power 663.6 mW, levels). The project's own scripts on it pass: flat timing in every mode and corner (setup +7.1 ps at SS, hold +2.0 ps at FF), skew across the hierarchy (74.5 ps SS, 72.6 ps FF), SLVT share 5.06%, the four-state check on its netlists (15 of 15) and the scan shift of all 276 chains. The only rows left in `signoff/pending` are the virus access rates, listed with their bounds.
 
 ![routed engine](runs/ldpc_engine_routed.png)
 
@@ -16,7 +16,7 @@ The routed engine (third build; flow's final picture).
 
 ![routed top](runs/ldpc_top_routed.png)
 
-The top of commit cd3442b after its third ECO, the ECO's route stage and the two link route stages (flows of commits ebd6bdc, 5a6f864, 5aa74c8 and cb54ca3), routed with no violation, drawn from its GDS without M8 and M9 (`make top-handoff-picture`): eight engines around the spine, the central channel between the two rows, the outer engines' links crossing the inner engines on M6.
+The top of commit cd3442b after its third ECO, the ECO's route stage and the two link route stages (flows of commits ebd6bdc, 5a6f864, 5aa74c8 and cb54ca3), routed with no violation, drawn from its GDS without M8 and M9 (`make top-handoff-picture`): eight engines around the spine, the central channel between the two rows, the outer engines' links crossing the inner engines on M6. The threshold ECO that follows changes no metal.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -27,35 +27,36 @@ The top of commit cd3442b after its third ECO, the ECO's route stage and the two
 | engine power, virus run | | 82.36 mW | same run |
 | engine skew, extracted | 80 ps | 55.7 ps slow, 50.9 ps fast | `make -f scripts/own.mk own-skew`, rebuild |
 | SLVT share, engine | 28% | 10.2% | `own-vt`, rebuild |
+| SLVT share, top | 28% | 5.06% after the threshold ECO (4.89% before) | `own-vt LEVEL=top`, `runs/ldpc_top_eco.rst` |
 | engine utilization, placed (specification's measure) | 54% within 1.5 points | 54.52% placed, 56.41% routed | `own-util`, rebuild |
 | engine cells | 48,000 | 42,203 synthesized, 46,318 placed | same run |
-| top setup, routed, SS | 0 ps | +11.1 ps, pass in every mode and corner, every port budget too | whole run of the second link route (`--record`), flows of ebd6bdc, 5a6f864, 5aa74c8 and cb54ca3; `runs/ldpc_top_eco.rst` |
+| top setup, routed, SS | 0 ps | +11.1 ps, pass in every mode and corner, every port budget too | whole run of the threshold ECO (`--record`, commit 705d569), flows of ebd6bdc, 5a6f864, 5aa74c8, cb54ca3 and 0bcaba7; `runs/ldpc_top_eco.rst` |
 | top hold, routed, FF | 0 ps | +2.0 ps, pass in every mode and corner | same run |
 | top slew | 320 ps | 0 pins over in every mode and corner, 316.7 ps at worst (`u_engine_6/scan_in[31]`, SS) (88 pins, 730 ps after the third ECO; 26 pins, 467 ps after the first link route) | same run |
 | top global route | no overflow | 0 on this session's top (2,412 on the old top) | `runs/ldpc_top_rebuild.rst`, flow of 1f66b41 |
-| top detailed route | 0 violations | 0 after each link route stage (0 after the third ECO's route stage, 12 after the ECO's own route); routing and LVS pass in sign-off | whole run of the second link route |
-| top port skew and clock slew | 47 ps, 60 ps | pass with the own tree (113 ps and 181 ps on the old top) | whole run of the second link route; `runs/ldpc_top_rebuild.rst` |
-| skew across the hierarchy | 100 ps | 74.5 ps SS, 72.6 ps FF (pass) after the second link route | `own-skew LEVEL=top`, `runs/ldpc_top_eco.rst` |
-| flat timing across the hierarchy | 0 ps | setup -42.2 ps (TNS -158.0 ps) in func and mbist at SS; hold passes (+10.7 ps SS, +2.0 ps FF) after the second link route (listed miss; -56.1 ps after the third ECO, -60.7 ps after the first link route) | `own-flat LEVEL=top`, `runs/ldpc_top_eco.rst` |
-| top static IR drop | 2.0% (aim 1.8%) | 1.70% VDD, 1.63% VSS at virus power (pass) | whole run of the second link route |
+| top detailed route | 0 violations | 0 after each link route stage (0 after the third ECO's route stage, 12 after the ECO's own route); the threshold ECO changes no wire; routing and LVS pass in sign-off | same run |
+| top port skew and clock slew | 47 ps, 60 ps | pass with the own tree (113 ps and 181 ps on the old top) | same run; `runs/ldpc_top_rebuild.rst` |
+| skew across the hierarchy | 100 ps | 74.5 ps SS, 72.6 ps FF (pass) after the threshold ECO | `own-skew LEVEL=top`, `runs/ldpc_top_eco.rst` |
+| flat timing across the hierarchy | 0 ps | setup +7.1 ps at SS, hold +2.0 ps at FF, pass in every mode and corner after the threshold ECO (-42.2 ps after the second link route, -56.1 ps after the third ECO) | `own-flat LEVEL=top`, `runs/ldpc_top_eco.rst` |
+| top static IR drop | 2.0% (aim 1.8%) | 1.70% VDD, 1.63% VSS at virus power (pass) | whole run of the threshold ECO |
 | top power | | 663.6 mW virus run, each engine at the 82.36 mW of its own virus run | same run |
 | top floorplan check | every target | every target met on this session's top (central channel 11.880 um) and on the trial with the grid fix | `make top-check`, `runs/ldpc_top_rebuild.rst` |
-| four-state, no control output unknown after reset | pass | RTL pass (CI); routed netlists of the third ECO pass (15 of 15; `scan_out` of 7 top chains unknown before it); the link routes' netlists are byte for byte the ECO's | `make fourstate-netlist`, `runs/ldpc_top_eco.rst` |
-| scan shift of every chain, top netlists | pass | 276 of 276 chains on each ECO (the same netlist after the link routes) | `make scan-sim SCAN_TOP=ldpc_top`, `runs/ldpc_top_eco.rst` |
+| four-state, no control output unknown after reset | pass | RTL pass (CI); routed netlists of the threshold ECO pass (15 of 15; `scan_out` of 7 top chains unknown before the third ECO) | `make fourstate-netlist`, `runs/ldpc_top_eco.rst` |
+| scan shift of every chain, top netlists | pass | 276 of 276 chains on the threshold ECO's netlist | `make scan-sim SCAN_TOP=ldpc_top`, `runs/ldpc_top_eco.rst` |
 | virus flop toggles against the workload | at least 1.0 | 1.012 engine, 1.005 to 1.006 top, on RTL and netlists | `runs/virus_toggle.rst` |
 | virus access, posterior macros | 80% | 63.9%, bound 69.1% at single issue (listed miss) | bench `+test=virus`, specification section Macro access |
 | virus access, check-node macros | 80% | 32%, bound 35.1% (listed miss) | same |
 | cycles per codeword | 44,000 | 24,629 | engine run above |
 | line and branch coverage | 90% | 98.9% / 98.4% engine | engine run above |
-| mutants | 26 of 30, 14 of 20 | 93.3%, 90.0% engine | engine run above |
+| mutants | 26 of 30, 14 of 20 | 93.3%, 90.0% engine; 29 of 30 and 18 of 20 (96.7%, 90.0%) at the top | engine run above; whole run of the threshold ECO |
 
-The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO of commit ebd6bdc, the ECO's route stage of commit 5a6f864 and the link route stages of commits 5aa74c8 and cb54ca3 (whole sign-off run of the second link route with `--record`, the project's own scripts on its routed netlist and SPEF); figures of the earlier ECOs and of the first link route are given where they are compared. Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41.
+The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO of commit ebd6bdc, the ECO's route stage of commit 5a6f864, the link route stages of commits 5aa74c8 and cb54ca3 and the threshold ECO of commit 0bcaba7 (whole sign-off run of the threshold ECO with `--record` at commit 705d569, the project's own scripts on its routed netlist and SPEF); figures of the earlier stages are given where they are compared. Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41; the engine's sign-off has not been run again since the bench gained its twelfth run.
 
-RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. The flat timing of the top calls for a change at synthesis (the merged link pipes), not yet made; see Open.
+RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. The threshold ECO settles the flat timing without a change at synthesis. The merged link pipes stay in the netlist, and the flat setup margin on the configuration lines is 7.1 ps.
 
-Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (eleven runs); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; CI split into three lanes.
+Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show (`make mutant-proofs`); CI split into three lanes.
 
-Open (flat timing and the virus access rates are listed in `signoff/pending`): the top's flat setup (-42.2 ps at SS on configuration lines), for which synthesis must keep the eight links' configuration pipes apart within the top's 5,000 scan places, or the shared pipe must stand at the die's centre, and the top must be built again; the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); one `make signoff` from a clean checkout through both levels (the top's chain now runs through three stages on its routed database, about four hours after the route stage), and release 1.0; the virus access rates (listed with their bounds). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), and the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO).
+Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session; it was started on a clean clone of commit 0bcaba7, goes on at commit f59200e (only the bench and the four-state check changed), and is recorded in `runs/make_signoff.rst`. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter), which needs over a million counted accesses and stays a listed survivor; whether BIST accesses count in the activity counters, which the Specification's section Activity counters implies and the RTL does not do (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
 CI: a clean clone of commit cb54ca3 passed `.ci/run` in 21 min 56 s beside the top's whole sign-off run (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set); one of commit e270440 took 16 min 40 s on an idle machine. Later commits change run records, the integration notes, `signoff/pending` and this README only.
 

@@ -58,7 +58,7 @@ Closed: specification (with the macro-access bound and the utilization measure),
 
 Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session; it was started on a clean clone of commit 0bcaba7, goes on at commit f59200e (only the bench and the four-state check changed), and is recorded in `runs/make_signoff.rst`. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter), which needs over a million counted accesses and stays a listed survivor; whether BIST accesses count in the activity counters, which the Specification's section Activity counters implies and the RTL does not do (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
-CI: a clean clone of commit cb54ca3 passed `.ci/run` in 21 min 56 s beside the top's whole sign-off run (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set); one of commit e270440 took 16 min 40 s on an idle machine. Later commits change run records, the integration notes, `signoff/pending` and this README only.
+CI: a clean clone of commit f59200e passed `.ci/run` in 18 min 29 s beside the engine's build on the clean clone of `make signoff` (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set). One of commit 705d569 failed in the four-state check, which could not read the macro models' new fault setup; f59200e fixed that. Later commits change run records and this README only.
 
 ## Layout of the repository
 

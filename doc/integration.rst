@@ -22,12 +22,16 @@ are build products and are never kept in the repository.
 
 The top is built in stages (``make top-synth``, ``top-floorplan``,
 ``top-place``, ``top-cts``, ``top-grt``, ``top-route`` and ``top-final``),
-each on the database of the one before. ``make top-eco`` then repairs slew,
-setup and hold on the routed database with its extracted parasitics, routes
-the touched nets again and writes the result as a variant of its own
-(``FLOW_VARIANT=eco``) beside the base one. The hand-off takes the top
-variant named by ``TOP_VARIANT`` (``base`` unless it is set) and the engine
-variant named by ``ENGINE_VARIANT``.
+each on the database of the one before. Four stages then work on the routed
+database, each writing a variant of its own beside the base one.
+``make top-eco`` repairs slew, setup and hold with the extracted parasitics
+and routes the touched nets again, and ``top-eco_route`` clears its route's
+markers (variant ``eco``). ``top-link_route`` and ``top-link_route2`` route
+the outer engines' link wires again on M6 and M7 (``link``, ``link2``).
+``top-vt_eco`` swaps the top's cells on the configuration lines that flat
+timing finds short to their SLVT twins, without changing a wire (``vt``).
+The hand-off takes the top variant named by ``TOP_VARIANT`` (``vt`` unless
+it is set) and the engine variant named by ``ENGINE_VARIANT`` (``base``).
 
 .. list-table:: Files of ``build/handoff/ldpc_top/`` (``ldpc_engine/`` holds
    the same set under the engine's name)

@@ -590,6 +590,21 @@ The stage (``make top-vt_eco``, commit 0bcaba7) has two steps:
   that each twin has the same outline, pins and routing-layer
   obstructions. The flow's final report and GDS then run on the variant.
 
+The generator's lines for func (mbist found nothing more, shift has no
+setup path near the margin)::
+
+    vt_swaps: func slow, 0 earlier swaps, setup WNS -42.2 ps TNS -158.0 ps
+    vt_swaps: u_engine_6/cfg_data_pin[21]$_DFF_P_/D at -42.2 ps, 6 cells swapped, setup WNS -27.7 ps
+    vt_swaps: u_engine_6/cfg_data_pin[12]$_DFF_P_/D at -27.7 ps, 7 cells swapped, setup WNS -24.8 ps
+    vt_swaps: u_engine_6/cfg_data_pin[11]$_DFF_P_/D at -24.8 ps, 2 cells swapped, setup WNS -19.9 ps
+    vt_swaps: u_engine_0/cfg_data_pin[20]$_DFF_P_/D at -19.9 ps, 4 cells swapped, setup WNS -19.6 ps
+    vt_swaps: u_engine_6/cfg_data_pin[9]$_DFF_P_/D at -19.6 ps, 5 cells swapped, setup WNS -11.4 ps
+    vt_swaps: u_engine_6/cfg_addr_pin[5]$_DFF_P_/D at -11.4 ps, 5 cells swapped, setup WNS -11.3 ps
+    vt_swaps: u_engine_0/u_activity.counter_select[1]$_DFF_P_/D at -11.3 ps, 6 cells swapped, setup WNS -1.2 ps
+    vt_swaps: u_engine_7/cfg_data_pin[3]$_DFF_P_/D at -1.2 ps, 5 cells swapped, setup WNS 4.1 ps
+    vt_swaps: u_engine_6/cfg_data_pin[16]$_DFF_P_/D at 4.1 ps, 4 cells swapped, setup WNS 7.1 ps
+    vt_swaps: func slow, 44 swaps in vt_swaps.txt.func, setup WNS 7.1 ps TNS 0.0 ps, hold WNS 10.7 ps
+
 The first attempt at the apply step stopped on that check, because it also
 compared the implant obstructions (``LVTN`` against ``SLVTN``), and the
 second on names, since the database keeps a bus register's brackets

@@ -12,10 +12,10 @@ module fakeram_256x128 (
   logic [127:0] memory [256];
 
   // planted fault
-  // With +sram_fault naming this instance (the end of a dotted part of its path) and +sram_aggressor and +sram_victim
-  // naming two words, a write that raises a bit of the aggressor raises the same bit of the victim. Without them the
-  // model is plain. The part is not matched from a dot, because gate-level benches may prefix the engine's instance
-  // name (u_u_engine_3).
+  // With +sram_fault naming this instance (a dotted part of its path) and +sram_aggressor and +sram_victim naming two
+  // words, a write that raises a bit of the aggressor raises the same bit of the victim. Without them the model is plain.
+  // Gate-level benches prefix escaped instance names with u_ (u_u_engine_3, u_u_cn_1.u_macro), so the path is read
+  // without that prefix.
   bit fault_planted = 1'b0;
   logic [7:0] fault_aggressor = '0;
   logic [7:0] fault_victim = '0;
@@ -25,6 +25,21 @@ module fakeram_256x128 (
   string fault_part;
   int aggressor_word;
   int victim_word;
+
+  function automatic string plain_path(input string path);
+    string result = "";
+    int index = 0;
+    while (index < path.len()) begin
+      if (index + 5 <= path.len() && path.substr(index, index + 4) == ".u_u_") begin
+        result = {result, "."};
+        index += 3;
+      end else begin
+        result = {result, path.substr(index, index)};
+        index++;
+      end
+    end
+    return result;
+  endfunction
 
   function automatic bit path_has(input string path, input string part);
     for (int start = 0; start + part.len() <= path.len(); start++) begin
@@ -36,7 +51,7 @@ module fakeram_256x128 (
   endfunction
 
   initial begin
-    if ($value$plusargs("sram_fault=%s", fault_part) && path_has({$sformatf("%m"), "."}, {fault_part, "."})
+    if ($value$plusargs("sram_fault=%s", fault_part) && path_has({plain_path($sformatf("%m")), "."}, {".", fault_part, "."})
         && $value$plusargs("sram_aggressor=%d", aggressor_word) && $value$plusargs("sram_victim=%d", victim_word)) begin
       fault_planted = 1'b1;
       fault_aggressor = 8'(aggressor_word);

@@ -186,3 +186,22 @@ the runs took 54 s in all. The mutant check caught 29 of 30 mutants over all
 modules and 18 of 20 in control logic (1,316 s), with survivors 3, 103 and
 109 as above. Coverage, gatesim and the engine's own configuration were not
 run.
+
+Gate-level benches
+------------------
+
+Sign-off's gate-level runs name escaped instances with a ``u_`` prefix: the
+top's bench instantiates the engines as ``u_u_engine_N``, and the engine's
+flattened netlist names its macros ``u_u_cn_N.u_macro``. The first match of
+``+sram_fault`` planted no fault there, and ``bist_fault`` failed in gatesim
+on both netlists of the top (commit c21aaa3) and of the engine (commit
+a08db7b)::
+
+    BENCH FAIL: 4 errors, first: mbist_fail is low with a fault planted in u_engine_3.u_cn_1 (BIST run 1)
+
+The models now read their path without that prefix (commit dd0d798). The
+top's whole sign-off run at commit 705d569, whose match did not start at a
+dot, passed gatesim 24 of 24, and sign-off's gatesim alone on the engine at
+dd0d798 passed 24 of 24. On the RTL the twelve runs pass (53.3 s), and the
+four-state checks on the RTL and on the top's netlists pass 15 of 15.
+

@@ -105,14 +105,18 @@ empty cache folder) started ``make signoff`` at 18:28 UTC on 26 December.
        used, and was killed too)
    * - third, 21:17, the clone moved to commit f59200e (bench and four-state
        fixes only, so every finished stage's content stamp stands)
-     - the engine's route stage again, then the rest of the target
-     - running when this record was written
+     - the engine's route stage again, beside a CI run, the engine's gatesim
+       and the bench
+     - the engine's detailed route (17.4 GB) was killed by the kernel for
+       memory at 22:14; ``make signoff`` ended after 3,450 s with the build
+       failed
 
 A make of the sign-off target uses most of the machine's memory at two
 points, the top's sign-off run (up to 40 GB at ``-j 8``, with its bench
 builds, gate-level runs and the mutants' proof) and the top's detailed
 routes (30 GB). They must not run beside each other, nor beside a second
-sign-off run.
+sign-off run. The next invocation runs alone on the machine, from the
+engine's route stage on.
 
 Open
 ----

@@ -39,15 +39,24 @@ endef
 # this make the views' names are read before the engine is built, and with
 # several jobs the top's rules stopped on the missing engine LEF ("No rule
 # to make target").
+# Memory: the top's detailed routes take about 30 GB and the top's sign-off
+# run up to 40 GB at -j 8, of the machine's 48. The top's build therefore
+# starts once the engine's sign-off run has ended, and the top's sign-off run
+# starts once the top's other steps have ended, so that neither shares the
+# machine with another heavy step (two runs beside each other were stopped
+# by the kernel for memory).
 SIGNOFF_TOP_BUILD = signoff-top-build
 .PHONY: signoff-top-build
-signoff-top-build: engine-abstract
+signoff-top-build: engine-abstract signoff-step-engine
 	$(MAKE) --no-print-directory top-$(TOP_LAST_STAGE)
+
+SIGNOFF_TOP_LIGHT = signoff-step-handoff signoff-step-fourstate-netlist \
+  signoff-step-scan-top signoff-step-own-top signoff-step-virus-toggle
 
 $(eval $(call signoff_step,engine,engine-abstract,signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)))
 $(eval $(call signoff_step,scan-engine,engine-abstract,$(MAKE) --no-print-directory scan-sim))
 $(eval $(call signoff_step,own-engine,engine-abstract,$(MAKE) --no-print-directory own-all LEVEL=engine))
-$(eval $(call signoff_step,top,$(SIGNOFF_TOP_BUILD),signoff run signoff/ldpc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)))
+$(eval $(call signoff_step,top,$(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_LIGHT),signoff run signoff/ldpc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)))
 $(eval $(call signoff_step,handoff,engine-abstract $(SIGNOFF_TOP_BUILD),$(MAKE) --no-print-directory handoff-views))
 $(eval $(call signoff_step,fourstate,,$(MAKE) --no-print-directory fourstate))
 $(eval $(call signoff_step,fourstate-netlist,engine-abstract $(SIGNOFF_TOP_BUILD),$(MAKE) --no-print-directory fourstate-netlist))

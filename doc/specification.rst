@@ -373,8 +373,11 @@ stops without a clean iteration and the pass limit has not been reached.
 
 Activity counters. Seven 24-bit counters count cycles (counter 0), cycles with
 an access to P0 and P1 (1 and 2), and cycles with an access to CN0 to CN3 (3
-to 6). The accesses are taken from the chip enables at the macros, so those of
-the canceller and the output stage are counted too. The counters count while
+to 6). The accesses are taken from the chip enables at the functional side of
+each macro's wrapper, so those of the canceller and the output stage are
+counted too, and those of the memory BIST, which enter at the wrapper's BIST
+multiplexer, are not: the counters measure the decoder's own traffic. The
+counters count while
 ``st_count_enable`` is high and are cleared by ``st_count_clear`` and by reset.
 ``st_counter`` shows the counter selected by ``st_counter_select`` two cycles
 later.

@@ -140,11 +140,14 @@ cycles, or about 280 s. Even an access on every cycle would need 1,048,576
 cycles, about 96 s, against 40 s for all twelve runs, so the mutant stays
 listed.
 
-The Specification, section Activity counters, says the accesses are taken
+The Specification, section Activity counters, said the accesses were taken
 from the chip enables at the macros. Under BIST those enables come from the
-BIST, so the sentence reads as if BIST accesses were counted, while the RTL
-counts the functional enables only. No test was written on this reading, and
-it is left for the design review.
+BIST, so the sentence read as if BIST accesses were counted, while the RTL
+counts the functional enables only. The section now says that the functional
+enables are counted and the BIST's are not, as the RTL does (the counters
+measure the decoder's own traffic, which is what the power virus reads). The
+probe run above shows the RTL's behaviour; no bench run checks it, which
+stays a listed weakness.
 
 Mutant 103. The canceller's column counter steps from 71 to 72 after the last
 column, while the state still moves on to draining. Until the next start the

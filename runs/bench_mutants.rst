@@ -146,8 +146,12 @@ BIST, so the sentence read as if BIST accesses were counted, while the RTL
 counts the functional enables only. The section now says that the functional
 enables are counted and the BIST's are not, as the RTL does (the counters
 measure the decoder's own traffic, which is what the power virus reads). The
-probe run above shows the RTL's behaviour; no bench run checks it, which
-stays a listed weakness.
+bench's BIST run now checks it: it starts the counters before the BIST and
+reads all 56 after ``mbist_done``, and expects counters 1 to 6 of every
+engine at 0 and counter 0 at 2,000 cycles or more (added in the commit that
+follows 824e479; the run passes on the RTL in 4.5 s). A copy of the RTL whose posterior
+counters also count while the BIST runs failed it
+(``ACTIVITY counter 1 of engine 0 read 2512 over the BIST run, expected 0``).
 
 Mutant 103. The canceller's column counter steps from 71 to 72 after the last
 column, while the state still moves on to draining. Until the next start the

@@ -1026,6 +1026,10 @@ module ldpc_tb;
     queue_codeword(SET_QUICK, 0);
     dispatch_allowed = 1'b0;
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID in BIST mode");
+    // Specification, section Activity counters: the counters take the decoder's
+    // chip enables, so the BIST's accesses leave counters 1 to 6 at 0 while
+    // counter 0 counts cycles.
+    reg_store(ADDR_ACTIVITY_CONTROL, 32'h3);
     deadline = cycle + 10000;
     while (!mbist_done && cycle < deadline) begin
       @(posedge clk);
@@ -1034,6 +1038,18 @@ module ldpc_tb;
       error("mbist_done did not rise within 10000 cycles");
     end else begin
       $display("mbist_done after %0d cycles", cycle);
+    end
+    reg_store(ADDR_ACTIVITY_CONTROL, 32'h0);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int kind = 0; kind < 7; kind++) begin
+        reg_fetch(ADDR_ACTIVITY + 12'(8 * engine + kind), data);
+        if (kind == 0 && data < 32'd2000) begin
+          error($sformatf("ACTIVITY cycles of engine %0d read %0d over the BIST run, expected at least 2000", engine, data));
+        end
+        if (kind != 0 && data != 32'h0) begin
+          error($sformatf("ACTIVITY counter %0d of engine %0d read %0d over the BIST run, expected 0 (BIST accesses are not counted)", kind, engine, data));
+        end
+      end
     end
     if (mbist_fail) begin
       error("mbist_fail is high with fault-free memories");

@@ -138,7 +138,31 @@ counted CN0 on 34.6% of 147,173 cycles, at about 10,900 core cycles per
 second of Verilator time. Reaching bit 20 would take about 3.0 million
 cycles, or about 280 s. Even an access on every cycle would need 1,048,576
 cycles, about 96 s, against 40 s for all twelve runs, so the mutant stays
-listed.
+out of the bench's list of runs and survives sign-off's draw.
+
+A long run kills it outside CI and outside sign-off: ``+test=counters_long``
+keeps all eight engines decoding the virus codewords, reads each engine's CN0
+counter every 100,000 cycles, and fails when a read falls, rises by more than
+the cycles since the last read, or stands still while the engines decode. It
+ends when every engine's CN0 counter has passed 2^20 + 2^16 or has fallen,
+and then lets the codewords in flight finish. ``make mutant-long``
+(``scripts/mutant_long.sh``) runs it on the RTL and on a copy of the RTL made
+by ``tests/cases/mutant_long/gen_copy.py``, in which bit 20 of counter 3 never
+sets; the copy holds the bit in every engine, since the module does not know
+its engine, and the script asks for the fall in engine 1. On the commit that
+adds it (after 940d66a) it took 493 s:
+
+.. code-block:: text
+
+    mutant-long: rtl: counters_long: CN0 of engines 0 to 7 read 1116189 1117102 1117558 1117591 1118074 1116748 1118656 1115435 at cycle 3261656, 1080 results
+    mutant-long: rtl: BENCH PASS
+    mutant-long: mutant: BENCH FAIL: 8 errors, first: ACTIVITY CN0 of engine 0 fell from 1046081 to 32425
+    mutant-long: mutant 3 is caught: ERROR at 2931791.313 ns (cycle 3115612): ACTIVITY CN0 of engine 1 fell from 1046998 to 33360
+    mutant-long: PASS
+
+The script was seen to fail twice on its way: once when a bench did not
+build, and once when the RTL's run ended inside a result (before the run let
+the codewords in flight finish).
 
 The Specification, section Activity counters, said the accesses were taken
 from the chip enables at the macros. Under BIST those enables come from the

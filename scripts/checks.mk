@@ -70,3 +70,9 @@ mutant-proofs:
 	echo "mutant-proofs: $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed -ne 0 ]; then echo "mutant-proofs: FAIL"; exit 1; fi; \
 	echo "mutant-proofs: PASS"
+
+# Sign-off's mutant 3 needs over a million counted accesses: a long run of the
+# bench kills it outside CI (scripts/mutant_long.sh, about ten minutes).
+.PHONY: mutant-long
+mutant-long:
+	bash scripts/mutant_long.sh

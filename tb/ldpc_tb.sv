@@ -1012,6 +1012,91 @@ module ldpc_tb;
     $display("FIGURE virus_check_node_rate_pct %0d.%0d", minimum_check_node / 10, minimum_check_node % 10);
   endtask
 
+  // activity counters past bit 20 (a long run, outside the sign-off's list of runs)
+
+  // Specification, section Activity counters: a running counter never falls back
+  // before it wraps at 2^24, and it counts at most one access a cycle. The run
+  // keeps all eight engines decoding the virus codewords until every engine's
+  // CN0 counter has passed 2^20 + 2^16, and reads the CN0 counters every
+  // 100,000 cycles. About 3.3 million cycles; a bit of a counter that never
+  // sets shows as a read that falls. An engine whose counter fell counts as
+  // done, so that a fault in every engine is shown in each.
+  task automatic run_counters_long();
+    logic [31:0] previous [ENGINES];
+    logic [31:0] data;
+    longint read_cycle [ENGINES];
+    longint deadline;
+    longint next_read;
+    bit fell [ENGINES];
+    int below;
+    int open_count;
+    watchdog_cycles = 4500000;
+    power_on(1'b0);
+    load_table(SET_VIRUS, 1'b1);
+    for (int index = 0; index < codeword_count[SET_VIRUS]; index++) begin
+      queue_codeword(SET_VIRUS, index);
+    end
+    reg_store(ADDR_ACTIVITY_CONTROL, 32'h3);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      previous[engine] = 32'h0;
+      read_cycle[engine] = cycle;
+      fell[engine] = 1'b0;
+    end
+    deadline = cycle + 4400000;
+    next_read = cycle + 100000;
+    below = ENGINES;
+    while (below > 0 && cycle < deadline) begin
+      // every codeword that has its result goes back on the link
+      for (int index = 0; index < codeword_count[SET_VIRUS]; index++) begin
+        if (codeword_state[SET_VIRUS][index] == STATE_DONE) begin
+          queue_codeword(SET_VIRUS, index);
+        end
+      end
+      wait_cycles(500);
+      if (cycle >= next_read) begin
+        next_read = cycle + 100000;
+        below = 0;
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          reg_fetch(ADDR_ACTIVITY + 12'(8 * engine + 3), data);
+          if (data < previous[engine]) begin
+            error($sformatf("ACTIVITY CN0 of engine %0d fell from %0d to %0d", engine, previous[engine], data));
+            fell[engine] = 1'b1;
+          end else if (longint'(data - previous[engine]) > cycle - read_cycle[engine]) begin
+            error($sformatf("ACTIVITY CN0 of engine %0d rose by %0d in %0d cycles", engine, data - previous[engine],
+                            cycle - read_cycle[engine]));
+          end else if (data == previous[engine]) begin
+            error($sformatf("ACTIVITY CN0 of engine %0d stood at %0d over %0d cycles of decoding", engine, data,
+                            cycle - read_cycle[engine]));
+          end
+          previous[engine] = data;
+          read_cycle[engine] = cycle;
+          if (data <= 32'h0011_0000 && !fell[engine]) begin
+            below++;
+          end
+        end
+      end
+    end
+    if (below > 0) begin
+      error($sformatf("%0d engines had not passed 2^20 + 2^16 CN0 accesses by cycle %0d", below, cycle));
+    end
+    // the codewords in flight end before the run does
+    deadline = cycle + 200000;
+    open_count = codeword_count[SET_VIRUS];
+    while (open_count > 0 && cycle < deadline) begin
+      wait_cycles(100);
+      open_count = 0;
+      for (int index = 0; index < codeword_count[SET_VIRUS]; index++) begin
+        if (codeword_state[SET_VIRUS][index] != STATE_DONE) begin
+          open_count++;
+        end
+      end
+    end
+    check_all_done(SET_VIRUS, codeword_count[SET_VIRUS], "counters_long");
+    $display("counters_long: CN0 of engines 0 to 7 read %0d %0d %0d %0d %0d %0d %0d %0d at cycle %0d, %0d results",
+             previous[0], previous[1], previous[2], previous[3], previous[4], previous[5], previous[6], previous[7],
+             cycle, results_received);
+  endtask
+
   // memory BIST and table loading after it
 
   task automatic run_bist();
@@ -1853,6 +1938,7 @@ module ldpc_tb;
     case (test_name)
       "workload": run_workload();
       "virus": run_virus();
+      "counters_long": run_counters_long();
       "bist": run_bist();
       "bist_fault": run_bist_fault();
       "registers": run_registers();

@@ -40,14 +40,17 @@ endef
 # several jobs the top's rules stopped on the missing engine LEF ("No rule
 # to make target").
 # Memory: the top's detailed routes take about 30 GB and the top's sign-off
-# run up to 40 GB at -j 8, of the machine's 48. The top's build therefore
-# starts once the engine's sign-off run has ended, and the top's sign-off run
-# starts once the top's other steps have ended, so that neither shares the
-# machine with another heavy step (two runs beside each other were stopped
-# by the kernel for memory).
+# run up to 40 GB at -j 8, of the machine's 48. The top's sign-off run starts
+# once the top's other steps have ended, so that it shares the machine with
+# no other heavy step (two runs beside each other were stopped by the kernel
+# for memory). The top's build starts beside the engine's sign-off run, whose
+# steps end about when the top's detailed route begins (the engine's release
+# run at -j 6 ran beside the top's build on the clean clone of 1f66b41);
+# SIGNOFF_TOP_AFTER=signoff-step-engine makes it wait for that run.
+SIGNOFF_TOP_AFTER ?=
 SIGNOFF_TOP_BUILD = signoff-top-build
 .PHONY: signoff-top-build
-signoff-top-build: engine-abstract signoff-step-engine
+signoff-top-build: engine-abstract $(SIGNOFF_TOP_AFTER)
 	$(MAKE) --no-print-directory top-$(TOP_LAST_STAGE)
 
 SIGNOFF_TOP_LIGHT = signoff-step-handoff signoff-step-fourstate-netlist \

@@ -118,6 +118,84 @@ routes (30 GB). They must not run beside each other, nor beside a second
 sign-off run. The next invocation runs alone on the machine, from the
 engine's route stage on.
 
+Fourth and fifth invocations (commits 1075580 to d947bf0)
+---------------------------------------------------------
+
+The clone was moved to commit 1075580, in which the top's build and the top's
+sign-off run each start only once the heavy steps beside them have ended
+(``flow/signoff.mk``), and ``make signoff`` was started there at 22:51 UTC on
+26 December with its processes at an OOM score of 500, alone on the machine
+apart from short bench runs of the working checkout. While it ran, the clone
+was moved on twice, each time before any step read the changed files: to
+commit 940d66a (the bench's BIST run checks that the BIST's accesses stay out
+of the activity counters; specification and notes) and to commit 37bb6ed (the
+bench's long counter run, which the sign-off's list of runs does not name).
+Neither touched a stage's inputs, so every content stamp stood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - four-state, RTL
+     - 38 s
+     - pass (15 of 15)
+   * - engine global route (from the cached tree)
+     - 9 min 17 s
+     - 2.2 GB
+   * - engine detailed route
+     - 50 min 52 s
+     - 0 violations, 20.7 GB at 8 threads
+   * - engine final report, GDS and the views at three corners
+     - about 7 min
+     - done at 23:59
+
+At 23:59 the engine's views existed, and the engine's sign-off run, its scan
+shift and its own scripts had started. The invocation was then stopped (its
+process group ended, one minute into those steps) and a fifth invocation was
+started at once on commit d947bf0, in which the top's build starts beside the
+engine's sign-off run again, so that the top's chain, the longest path of the
+target, does not wait for the engine's sign-off (about 30 minutes). Every
+finished stage's stamp stood, so the fifth invocation began with the engine's
+sign-off steps and the top's synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the fifth invocation
+     - time
+     - result
+   * - four-state, RTL
+     - 55 s
+     - pass (15 of 15)
+   * - scan shift, engine netlist
+     - 53 s
+     - pass, 32 of 32 chains, 5,782 flops, longest chain 182
+   * - own scripts, engine
+     - 309 s
+     - pass: flat timing +12.7 ps setup SS, +2.6 ps hold FF in func and
+       mbist (shift +4.5 ps hold FF); skew 55.7 / 50.9 ps; SLVT 10.21%;
+       utilization 54.52% placed (56.41% routed)
+   * - ``signoff run signoff/ldpc_engine.toml -j 8 --record``, beside the
+       top's synthesis to global route
+     - 1,714 s
+     - SIGNOFF PASS, 28 passed (bench 15 of 15 items, gatesim 24 of 24,
+       mutants, drc, lvs, IR); not applicable: frozen, antenna, rebuilt,
+       levels, faults, record
+   * - top synthesis to the tree
+     - about 20 min
+     - done at 00:20
+
+This is the engine's whole sign-off at the current bench (twelve runs with
+the BIST's counter check), which had not passed since the bench gained its
+twelfth run. Its 18 figures, written to ``runs/signoff.csv`` by
+``--record``, equal the committed record in every digit (the file did not
+change): setup +12.68 ps, hold +2.639 ps, 82.363 mW, 42,203 synthesized
+cells, 398,190 um of wire, 24,629 cycles a codeword, virus window 19,481
+cycles at 63.9% and 32% macro access. Lock passed (the clone lies under the
+project's workplace).
+
 Open
 ----
 

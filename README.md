@@ -8,7 +8,7 @@ The placed engine: the SRAM columns face three channels, and the logic band alon
 
 ## Status
 
-The design is not signed off yet: both levels have read SIGNOFF PASS on one set of builds (the engine before the bench gained its twelfth run, see below) and the project's own scripts pass at both levels, but the one `make signoff` from a clean checkout that signs the design off has not yet run through the top, and no release is declared. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on a clean clone of commit 1f66b41 by `make signoff`; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through three ECOs on its routed database, the ECO's route stage, two link route stages and a threshold ECO (`runs/ldpc_top_eco.rst`). The link route stages (commits 5aa74c8 and cb54ca3) route the link wires to the outer engines again on M6 and M7, where the global route had laid them on M2 and M3 detours, and take the slew at the outer engines' pins from 88 pins over the 320 ps limit to none. Flat timing across the hierarchy still missed setup by 42.2 ps on eight configuration lines, because synthesis merged the eight links' configuration pipes into `u_link_7`'s and one flop drives all eight engines across the die. The threshold ECO (commit 0bcaba7, `make top-vt_eco`) finds the top's LVT and RVT cells on those paths by flat timing and swaps 44 of them to their SLVT twins, which have the same outline, pins and metal, so no wire changes; flat setup then reads +7.1 ps. Its database is the top of record. Its whole `signoff run --record` (`-j 8`, commit 705d569) reads **SIGNOFF PASS**, 29 checks passed (setup +11.1 ps, hold +2.0 ps, slew at most 316.7 ps against 320, the deck in its sampled windows, LVS, routing, IR 1.70%, power 663.6 mW, levels). The project's own scripts on it pass: flat timing in every mode and corner (setup +7.1 ps at SS, hold +2.0 ps at FF), skew across the hierarchy (74.5 ps SS, 72.6 ps FF), SLVT share 5.06%, the four-state check on its netlists (15 of 15) and the scan shift of all 276 chains. The only rows left in `signoff/pending` are the virus access rates, listed with their bounds.
+The design is not signed off yet: both levels have read SIGNOFF PASS on one set of builds and the project's own scripts pass at both levels, but the one `make signoff` from a clean checkout that signs the design off has not yet run through the top, and no release is declared. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on clean clones of commits 1f66b41 and d947bf0 by `make signoff`, the second with the bench's twelve runs; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through three ECOs on its routed database, the ECO's route stage, two link route stages and a threshold ECO (`runs/ldpc_top_eco.rst`). The link route stages (commits 5aa74c8 and cb54ca3) route the link wires to the outer engines again on M6 and M7, where the global route had laid them on M2 and M3 detours, and take the slew at the outer engines' pins from 88 pins over the 320 ps limit to none. Flat timing across the hierarchy still missed setup by 42.2 ps on eight configuration lines, because synthesis merged the eight links' configuration pipes into `u_link_7`'s and one flop drives all eight engines across the die. The threshold ECO (commit 0bcaba7, `make top-vt_eco`) finds the top's LVT and RVT cells on those paths by flat timing and swaps 44 of them to their SLVT twins, which have the same outline, pins and metal, so no wire changes; flat setup then reads +7.1 ps. Its database is the top of record. Its whole `signoff run --record` (`-j 8`, commit 705d569) reads **SIGNOFF PASS**, 29 checks passed (setup +11.1 ps, hold +2.0 ps, slew at most 316.7 ps against 320, the deck in its sampled windows, LVS, routing, IR 1.70%, power 663.6 mW, levels). The project's own scripts on it pass: flat timing in every mode and corner (setup +7.1 ps at SS, hold +2.0 ps at FF), skew across the hierarchy (74.5 ps SS, 72.6 ps FF), SLVT share 5.06%, the four-state check on its netlists (15 of 15) and the scan shift of all 276 chains. The only rows left in `signoff/pending` are the virus access rates, listed with their bounds.
 
 ![routed engine](runs/ldpc_engine_routed.png)
 
@@ -50,13 +50,13 @@ The top of commit cd3442b after its third ECO, the ECO's route stage and the two
 | line and branch coverage | 90% | 98.9% / 98.4% engine | engine run above |
 | mutants | 26 of 30, 14 of 20 | 93.3%, 90.0% engine; 29 of 30 and 18 of 20 (96.7%, 90.0%) at the top | engine run above; whole run of the threshold ECO |
 
-The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO of commit ebd6bdc, the ECO's route stage of commit 5a6f864, the link route stages of commits 5aa74c8 and cb54ca3 and the threshold ECO of commit 0bcaba7 (whole sign-off run of the threshold ECO with `--record` at commit 705d569, the project's own scripts on its routed netlist and SPEF); figures of the earlier stages are given where they are compared. Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41; the engine's whole sign-off has not passed again since the bench gained its twelfth run: a run at commit a08db7b failed gatesim on that run (22 of 24), because the engine's gate-level bench names the macros `u_u_cn_N.u_macro` and no fault was planted; after the fix (commit dd0d798) sign-off's gatesim alone passes 24 of 24 on the engine, and the whole run is still to be repeated.
+The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO of commit ebd6bdc, the ECO's route stage of commit 5a6f864, the link route stages of commits 5aa74c8 and cb54ca3 and the threshold ECO of commit 0bcaba7 (whole sign-off run of the threshold ECO with `--record` at commit 705d569, the project's own scripts on its routed netlist and SPEF); figures of the earlier stages are given where they are compared. Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41; a run at commit a08db7b failed gatesim on the bench's twelfth run (22 of 24), because the engine's gate-level bench names the macros `u_u_cn_N.u_macro` and no fault was planted; after the fix (commit dd0d798) the engine's whole `signoff run --record` passed again within `make signoff` on a clean clone of commit d947bf0 (SIGNOFF PASS, 28 checks, 1,714 s; the same 18 figures in every digit; `runs/make_signoff.rst`).
 
 RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. The threshold ECO settles the flat timing without a change at synthesis. The merged link pipes stay in the netlist, and the flat setup margin on the configuration lines is 7.1 ps.
 
 Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show (`make mutant-proofs`); CI split into three lanes.
 
-Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session; it was started on a clean clone of commit 0bcaba7 and again at commit f59200e, reached the engine's detailed route each time, and was stopped there, once by hand and twice by the kernel for memory beside other runs (`runs/make_signoff.rst`); it must run alone. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter) survives sign-off's draw, since showing it needs over a million counted accesses; a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
+Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session, and each stage's content stamp lets the next invocation on the same clone go on from the last finished stage. On the clean clone (its `build/` a link to a cache folder) the engine is now built, and its sign-off, scan shift and own scripts pass at commit d947bf0; the top's chain was started there on 27 December at 00:00 UTC (`runs/make_signoff.rst` says how far it got). Earlier attempts were stopped at the engine's detailed route, once by hand and twice by the kernel for memory beside other runs; the target now keeps its heavy steps apart and runs alone. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter) survives sign-off's draw, since showing it needs over a million counted accesses; a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
 CI: a clean clone of commit dd0d798 passed `.ci/run` in 19 min 6 s beside the engine's gatesim, the bench and the four-state checks (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of f59200e in 18 min 29 s. One of commit 705d569 failed in the four-state check, which could not read the macro models' new fault setup; f59200e fixed that. Later commits change run records and this README only.
 

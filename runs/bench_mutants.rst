@@ -218,6 +218,33 @@ modules and 18 of 20 in control logic (1,316 s), with survivors 3, 103 and
 109 as above. Coverage, gatesim and the engine's own configuration were not
 run.
 
+Survivors of the engine's release draw
+--------------------------------------
+
+The engine's ``signoff run --release`` on the clean clone of commit d947bf0
+(SIGNOFF PASS, 29 checks, 2,498 s at ``-j 6``) draws its own mutants and
+passed its mutant check with two survivors:
+
+- 16: ``rtl/engine/ldpc_activity.sv:40``, ``u_activity.counter[105]`` stuck
+  at 0 (bit 9 of counter 4, CN1), so the counter never passes 511. The virus
+  run printed each rate and listed every macro under 80% as a miss, but
+  judged no rate against the Specification. It now checks every posterior
+  and check-node rate of every engine against the section Macro access: no
+  rate over the bound of engines 0 to 5 (73.3%, 72.7%, 39.8%, 37.9%), and
+  none more than a point under the rate that engine 7 is expected to reach
+  (63.7%, 63.1%, 32.9%, 31.3%). The RTL passes (engine 7: P1 63.9%, CN3
+  32.0%); a copy of the RTL with the mutant fails
+  (``engine 0 CN1 access rate 0.5% outside 31.3% to 37.9%``, in every engine).
+- 22: ``rtl/engine/ldpc_canceller.sv:268``, bit 26 of ``u_canceller.llr_map``
+  stuck at 0 (bit 2 of entry 4 of the region's LLR map). In the bench's
+  tables that bit is set in entry 4 of one to four of the twelve regions of
+  a set (values 4, 6, 20, 30, 36, 46 and others), so the mutant takes 4 off
+  the channel LLR of the cells of bin 4 in those regions. Decoding then ends
+  with the same words, passes and iterations, so no result differs. The model
+  writes each case's canceller output (``posterior.hex``), which the bench
+  does not compare; a check of the posterior banks after each canceller run
+  against it would show the mutant. It stays a listed survivor.
+
 Gate-level benches
 ------------------
 

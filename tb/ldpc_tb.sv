@@ -923,6 +923,9 @@ module ldpc_tb;
   task automatic run_virus();
     logic [31:0] counters [ENGINES][COUNTERS];
     string kinds [COUNTERS] = '{"cycles", "P0", "P1", "CN0", "CN1", "CN2", "CN3"};
+    // per mille: engine 7's expected rate less one point, and the bound of engines 0 to 5
+    int rate_floor [COUNTERS] = '{0, 637, 631, 329, 313, 329, 313};
+    int rate_bound [COUNTERS] = '{1000, 733, 727, 398, 379, 398, 379};
     longint start_raise;
     longint start_ack;
     longint stop_raise;
@@ -992,6 +995,14 @@ module ldpc_tb;
         if (counters[engine][kind] > counters[engine][0]) begin
           error($sformatf("engine %0d %s counted %0d accesses in %0d cycles", engine, kinds[kind], counters[engine][kind],
                           counters[engine][0]));
+        end
+        // Specification, section Macro access: no macro exceeds the bound of
+        // engines 0 to 5, and none falls more than a point under the rate that
+        // engine 7 is expected to reach at 2.17 cycles per edge-slice.
+        if (rate < rate_floor[kind] || rate > rate_bound[kind]) begin
+          error($sformatf("engine %0d %s access rate %0d.%0d%% outside %0d.%0d%% to %0d.%0d%%", engine, kinds[kind],
+                          rate / 10, rate % 10, rate_floor[kind] / 10, rate_floor[kind] % 10,
+                          rate_bound[kind] / 10, rate_bound[kind] % 10));
         end
         if (kind <= 2 && rate < minimum_posterior) begin
           minimum_posterior = rate;

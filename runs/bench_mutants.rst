@@ -236,14 +236,16 @@ passed its mutant check with two survivors:
   32.0%); a copy of the RTL with the mutant fails
   (``engine 0 CN1 access rate 0.5% outside 31.3% to 37.9%``, in every engine).
 - 22: ``rtl/engine/ldpc_canceller.sv:268``, bit 26 of ``u_canceller.llr_map``
-  stuck at 0 (bit 2 of entry 4 of the region's LLR map). In the bench's
-  tables that bit is set in entry 4 of one to four of the twelve regions of
-  a set (values 4, 6, 20, 30, 36, 46 and others), so the mutant takes 4 off
-  the channel LLR of the cells of bin 4 in those regions. Decoding then ends
-  with the same words, passes and iterations, so no result differs. The model
-  writes each case's canceller output (``posterior.hex``), which the bench
-  does not compare; a check of the posterior banks after each canceller run
-  against it would show the mutant. It stays a listed survivor.
+  stuck at 0 (bit 2 of entry 4 of the region's LLR map). Entry 4 reads 50,
+  43, 57 or 33 in every region of every table that the bench loads (word 2
+  of each region's eight, bits 5:0), all with bit 2 clear, so the mutant
+  changes no stored value. A better test needs a table whose entry 4 has
+  bit 2 set, from the model's case generator, and a case whose words, passes
+  or iterations depend on it; the model also writes each case's canceller
+  output (``posterior.hex``), which the bench does not compare, and a check
+  of the posterior banks after each canceller run against it would show the
+  mutant directly. Neither is written, and the mutant stays a listed
+  survivor.
 
 Gate-level benches
 ------------------

@@ -23,7 +23,7 @@ from ldpc_model import Options, Table
 from splitmix import Stream
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-SETS = ["basic", "saturation", "syndrome", "canceller", "workload"]
+SETS = ["basic", "saturation", "syndrome", "canceller", "workload", "llr_map"]
 
 
 # Code structure
@@ -265,6 +265,7 @@ def scalar_problems(code, cases, options=Options()):
 def load_set(folder, name):
     path = os.path.join(folder, name)
     return {
+        "table_words": read_words(os.path.join(path, "table.hex")),
         "table": Table(read_words(os.path.join(path, "table.hex"))),
         "input": read_words(os.path.join(path, "input.hex")),
         "expected": read_words(os.path.join(path, "expected.hex")),
@@ -321,6 +322,22 @@ def trap_problems(code, folder, faults=HAZARD_FAULTS):
         if caught != data["count"]:
             problems.append(f"{name}: faulty design caught in {caught} of {data['count']} cases")
     return problems
+
+
+def map_bit_problems(code, folder, name="llr_map"):
+    """Every case of the map set must give another result when its table loses the map bit."""
+    data = load_set(folder, name)
+    faulty_table = Table(gen_cases.cleared_map_bit(data["table_words"], gen_cases.MAP_ENTRY, gen_cases.MAP_BIT))
+    caught = 0
+    for codeword in codewords(data):
+        right = ldpc_model.run_codeword(code, codeword, data["table"])
+        faulty = ldpc_model.run_codeword(code, codeword, faulty_table)
+        if right.output_words() != faulty.output_words():
+            caught += 1
+    if caught != data["count"]:
+        return [f"{name}: map bit {gen_cases.MAP_BIT} of entry {gen_cases.MAP_ENTRY} cleared changes "
+                f"{caught} of {data['count']} cases"]
+    return []
 
 
 def freshness_problems(folder, package):
@@ -469,6 +486,8 @@ def main():
                  lambda: case_problems(code, args.cases, Options(message_max=14)))
     runner.check("hazard sets catch their faults", lambda: trap_problems(code, args.cases),
                  lambda: trap_problems(code, args.cases, [("basic", Options(message_max=31))]))
+    runner.check("map set catches a cleared map bit", lambda: map_bit_problems(code, args.cases),
+                 lambda: map_bit_problems(code, args.cases, "syndrome"))
 
     if args.quick:
         runner.skip("scalar decoder agrees")

@@ -237,15 +237,27 @@ passed its mutant check with two survivors:
   (``engine 0 CN1 access rate 0.5% outside 31.3% to 37.9%``, in every engine).
 - 22: ``rtl/engine/ldpc_canceller.sv:268``, bit 26 of ``u_canceller.llr_map``
   stuck at 0 (bit 2 of entry 4 of the region's LLR map). Entry 4 reads 50,
-  43, 57 or 33 in every region of every table that the bench loads (word 2
-  of each region's eight, bits 5:0), all with bit 2 clear, so the mutant
-  changes no stored value. A better test needs a table whose entry 4 has
-  bit 2 set, from the model's case generator, and a case whose words, passes
-  or iterations depend on it; the model also writes each case's canceller
-  output (``posterior.hex``), which the bench does not compare, and a check
-  of the posterior banks after each canceller run against it would show the
-  mutant directly. Neither is written, and the mutant stays a listed
-  survivor.
+  43, 57 or 33 in every region of every table that the bench loaded before
+  (word 2 of each region's eight, bits 5:0), all with bit 2 clear, so the
+  mutant changed no stored value. The case generator now writes the set
+  ``llr_map``: the default table with entry 4 at -3 (bit 2 set) in all eight
+  regions, and two codewords at the correction limit that the model decodes
+  and that give another result when entry 4 loses the bit (-7). The model
+  finds such codewords easily: of 200 drawn at each noise spread with this
+  table, 1, 27 and 100 give another result at spreads 30, 32 and 34, and 1,
+  26 and 38 of those are decoded by the right design. The generator kept
+  both codewords from four candidates at spread 34. The ``+test=r2`` run
+  decodes the set after the review cases. On the RTL all twelve runs pass in
+  52.2 s, with 8.0 s for ``r2`` (6.0 s and 54 us of simulated time before,
+  80 us now). A copy of the RTL whose canceller clears ``llr_map[4][2]`` on
+  every table write passes the ten other runs (``bist_fault`` was not run on
+  it) and fails ``r2``::
+
+      BENCH FAIL: 4 errors, first: llr_map codeword 0 (tag 3119) status: expected 00000000000000000000000000cf3119, got 00000000000000000000000000ce3119 (engine field not compared)
+
+  The second codeword ends after 12 iterations instead of 11, and the
+  decoded and failed counters are one off. The bench now kills the mutant;
+  sign-off's mutant check has not been run again.
 
 Gate-level benches
 ------------------

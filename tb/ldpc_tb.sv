@@ -8,7 +8,7 @@ module ldpc_tb;
   localparam int TABLE_WORDS = 64;
   localparam int ENGINES = 8;
   localparam int COUNTERS = 7;
-  localparam int SETS = 7;
+  localparam int SETS = 8;
   localparam int USER_BITS = 8160;
   localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
   localparam realtime REG_PERIOD = 5.0;
@@ -34,6 +34,7 @@ module ldpc_tb;
   localparam int SET_SATURATION = 4;
   localparam int SET_CANCELLER = 5;
   localparam int SET_BASIC = 6;
+  localparam int SET_LLR_MAP = 7;
   localparam int SET_CODEWORDS = 16;
 
   localparam int STATE_IDLE = 0;
@@ -108,7 +109,7 @@ module ldpc_tb;
   );
 
   // test cases
-  string set_names [SETS] = '{"workload", "virus", "quick", "syndrome", "saturation", "canceller", "basic"};
+  string set_names [SETS] = '{"workload", "virus", "quick", "syndrome", "saturation", "canceller", "basic", "llr_map"};
   logic [127:0] input_words [SETS][MAX_CODEWORDS*CODEWORD_WORDS];
   logic [127:0] result_words [SETS][MAX_CODEWORDS*RESULT_WORDS];
   logic [27:0] table_words [SETS][TABLE_WORDS];
@@ -1567,6 +1568,8 @@ module ldpc_tb;
     decode_set(SET_SYNDROME, codeword_count[SET_SYNDROME], 60000, "R2 cases");
     load_table(SET_SATURATION, 1'b1);
     decode_set(SET_SATURATION, codeword_count[SET_SATURATION], 60000, "R1 cases");
+    load_table(SET_LLR_MAP, 1'b1);
+    decode_set(SET_LLR_MAP, codeword_count[SET_LLR_MAP], 60000, "weak map entry");
     check_result_counters("after the review cases");
   endtask
 

@@ -196,6 +196,17 @@ cells, 398,190 um of wire, 24,629 cycles a codeword, virus window 19,481
 cycles at 63.9% and 32% macro access. Lock passed (the clone lies under the
 project's workplace).
 
+The engine's release run was started on the same clone at 00:56, beside the
+top's detailed route, at six threads and with its own output folder::
+
+    signoff run signoff/ldpc_engine.toml -j 6 --release --out build/signoff/engine_release
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 2,498 s, and its record check compared the 20 figures with
+``runs/signoff.csv`` and passed. Its own draw of mutants left two survivors,
+16 and 22, for which the bench has since gained checks
+(``runs/bench_mutants.rst``); the draw was not repeated.
+
 Open
 ----
 

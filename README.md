@@ -20,7 +20,7 @@ The top of commit cd3442b after its third ECO, the ECO's route stage and the two
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| engine `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` 29 checks, SIGNOFF PASS; on the clean clone of 1f66b41, 27 and 28 (lock not applicable outside the workplace) | `runs/ldpc_engine_rebuild.rst`, rebuild; `runs/make_signoff.rst` |
+| engine `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` 29 checks, SIGNOFF PASS; on the clean clone of 1f66b41, 27 and 28 (lock not applicable outside the workplace); on the clean clone of d947bf0 with the twelve-run bench, 28 and 29 | `runs/ldpc_engine_rebuild.rst`, rebuild; `runs/make_signoff.rst` |
 | engine setup, routed, every mode, SS | 0 ps | +12.7 ps | same run |
 | engine hold, routed, every mode, FF | 0 ps | +2.6 ps (thin against the 4 to 6 ps that flat timing took from an earlier engine) | same run |
 | engine static IR drop at virus power | 0.4% (aim 0.34%) | 0.243% VDD, 0.308% VSS | same run |

@@ -207,6 +207,33 @@ It took 2,498 s, and its record check compared the 20 figures with
 16 and 22, for which the bench has since gained checks
 (``runs/bench_mutants.rst``); the draw was not repeated.
 
+The top's chain in the fifth invocation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan, placement and tree
+     - 22 min 40 s (placement 14 min 30 s, tree 5 min)
+     - from 00:00
+   * - global route
+     - 16 min 37 s
+     - done at 00:42
+   * - detailed route, 8 threads
+     - 1 h 42 min 52 s, 29.3 GB
+     - 30 violations, as in the working checkout's build, which the ECO stage
+       clears; 68 minutes there, alone on the machine, against the engine's
+       sign-off and release runs beside it here
+   * - final report and GDS
+     - about 13 min
+     - done at 02:38; the routed netlist equals the working checkout's byte
+       for byte, and the final report's counts agree (30,734 instances)
+   * - ECO
+     - started 02:38
+     - see below
+
 Open
 ----
 

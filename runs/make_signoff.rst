@@ -230,12 +230,22 @@ The top's chain in the fifth invocation:
      - about 13 min
      - done at 02:38; the routed netlist equals the working checkout's byte
        for byte, and the final report's counts agree (30,734 instances)
-   * - ECO
-     - started 02:38
-     - see below
+   * - ECO (incremental global route, edits, detailed route, final report)
+     - 1 h 51 min
+     - 12 violations after its route, as in the working checkout's build,
+       which the ECO's route stage clears; the netlist equals the working
+       checkout's byte for byte; done at 04:28
+   * - ECO's route stage
+     - started 04:28
+     - stopped with the session; it runs again from the ECO's database
 
 Open
 ----
 
-A single ``make signoff`` from a clean checkout through both levels, the top's
-release run on it and release 1.0 are still to be done.
+The fifth invocation ended with the session during the ECO's route stage.
+The next invocation on the same clone goes on from there: the ECO's route
+stage, the two link route stages and the threshold ECO (about four hours),
+the top's hand-off views, four-state and scan checks, own scripts and virus
+toggles, and then the top's sign-off run alone (about an hour and a half).
+The top's ``signoff run --release`` and release 1.0 follow on the commit that
+the last invocation ran on.

@@ -56,7 +56,7 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's release draw are caught by it on hand-made copies); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show (`make mutant-proofs`); CI split into three lanes.
 
-Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session, and each stage's content stamp lets the next invocation on the same clone go on from the last finished stage. On the clean clone (its `build/` a link to a cache folder) the engine is now built, and its sign-off, scan shift and own scripts pass at commit d947bf0; the top's chain was started there on 27 December at 00:00 UTC (`runs/make_signoff.rst` says how far it got). Earlier attempts were stopped at the engine's detailed route, once by hand and twice by the kernel for memory beside other runs; the target now keeps its heavy steps apart and runs alone. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter) survives sign-off's draw, since showing it needs over a million counted accesses; a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
+Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session, and each stage's content stamp lets the next invocation on the same clone go on from the last finished stage. On the clean clone (its `build/` a link to a cache folder) the engine is now built, and its sign-off, scan shift and own scripts pass at commit d947bf0; the engine's `signoff run --release` passes there too (29 checks); the top's chain, started there on 27 December at 00:00 UTC, rebuilt the top to its final report and through the ECO with netlists equal byte for byte to those of record, and stopped with the session in the ECO's route stage. The next invocation goes on from there (about five and a half hours to the top's sign-off run, `runs/make_signoff.rst`). Earlier attempts were stopped at the engine's detailed route, once by hand and twice by the kernel for memory beside other runs; the target now keeps its heavy steps apart and runs alone. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter) survives sign-off's draw, since showing it needs over a million counted accesses; a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
 CI: a clean clone of commit dd0d798 passed `.ci/run` in 19 min 6 s beside the engine's gatesim, the bench and the four-state checks (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of f59200e in 18 min 29 s. One of commit 705d569 failed in the four-state check, which could not read the macro models' new fault setup; f59200e fixed that. Later commits change run records and this README only.
 

@@ -239,13 +239,69 @@ The top's chain in the fifth invocation:
      - started 04:28
      - stopped with the session; it runs again from the ECO's database
 
+Sixth invocation (commit e3b72fc)
+---------------------------------
+
+The clone was moved to commit e3b72fc, whose changes since d947bf0 touch the
+bench, its cases, the model's case generator and run records, and no stage's
+inputs: every content stamp stood. ``make signoff
+SIGNOFF_TOP_AFTER=signoff-step-engine`` was started at 04:53 UTC on 27
+December with an OOM score of 500, alone on the machine. The variable makes
+the top's chain wait for the engine's sign-off run, because the ECO's route
+stage (28 GB) is the first step of the chain now, and the two did not fit
+beside each other with certainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the sixth invocation
+     - time
+     - result
+   * - four-state, RTL
+     - 55 s
+     - pass (15 of 15)
+   * - scan shift, engine netlist
+     - 51 s
+     - pass, 32 of 32 chains
+   * - own scripts, engine
+     - 251 s
+     - pass, the same figures as in the fifth invocation (flat timing
+       +12.7 ps setup SS, +2.6 ps hold FF; skew 55.7 / 50.9 ps; SLVT
+       10.21%; utilization 54.52% placed, 56.41% routed)
+   * - ``signoff run signoff/ldpc_engine.toml -j 8 --record``
+     - 1,814 s
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record. ``runs/signoff.csv`` did not change.
+   * - top, ECO's route stage (detailed route at 12 threads, final report,
+       GDS)
+     - 1 h 15 min (detailed route 1 h 4 min, 27.6 GB at its peak)
+     - 0 violations; the netlist equals the working checkout's byte for byte;
+       done at 06:39
+   * - top, first link route stage
+     - started 06:39
+     -
+
+The engine's release run was repeated on the clone at commit e3b72fc, beside
+the top's ECO route stage, at three threads so that the two kept to the
+machine's 15 cores::
+
+    signoff run signoff/ldpc_engine.toml -j 3 --release --out build/signoff/engine_release_e3b7
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 4,147 s, and its record check compared the 20 figures with
+``runs/signoff.csv`` and passed. Its mutant draw is the same as at d947bf0.
+The bench of e3b72fc catches survivors 16 and 22 of that draw now (30 of 31
+over all modules caught, one equivalent). In the control draw 19 are caught,
+one is equivalent, and one survives, number 104, which the earlier record
+did not name: ``rtl/engine/ldpc_edge_cursor.sv:122``, the enable of the scan
+cursor's candidate registers stuck at 1 (``runs/bench_mutants.rst``).
+
 Open
 ----
 
-The fifth invocation ended with the session during the ECO's route stage.
-The next invocation on the same clone goes on from there: the ECO's route
-stage, the two link route stages and the threshold ECO (about four hours),
-the top's hand-off views, four-state and scan checks, own scripts and virus
-toggles, and then the top's sign-off run alone (about an hour and a half).
-The top's ``signoff run --release`` and release 1.0 follow on the commit that
-the last invocation ran on.
+The sixth invocation runs on: the two link route stages and the threshold
+ECO (about two and a half hours from 06:39), the top's hand-off views,
+four-state and scan checks, own scripts and virus toggles, and then the
+top's sign-off run alone (about an hour and a half). The top's ``signoff run
+--release`` and release 1.0 follow on commit e3b72fc, on which both levels'
+runs are made.

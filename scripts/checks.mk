@@ -20,19 +20,23 @@ scan-sim:
 # Proofs of the surviving mutants
 # The sby files name the copies under build/checks/mutant_proofs, so the folder is fixed.
 # Each task's verdict is read from its status file, since sby's exit code is not zero
-# for the tasks that must fail.
+# for the tasks that must fail. Mutant 104 is settled by running the scheduler beside
+# its copy over every trajectory that the scheduler can take, which writes the same
+# kind of status file.
 MUTANT_PROOF_CASES := tests/cases/mutant_proofs
 MUTANT_PROOF_BUILD := build/checks/mutant_proofs
 MUTANT_PROOF_JOBS ?= 2
 MUTANT_PROOF_TIMEOUT ?= 1800
-MUTANT_PROOF_EXPECT ?= canceller_mutant=PASS canceller_control=FAIL dispatch_static=PASS dispatch_free=FAIL dispatch_reach=PASS
+MUTANT_PROOF_PAIRS := scheduler_mutant scheduler_control
+MUTANT_PROOF_EXPECT ?= canceller_mutant=PASS canceller_control=FAIL dispatch_static=PASS dispatch_free=FAIL dispatch_reach=PASS \
+  scheduler_mutant=PASS scheduler_control=FAIL
 
 .PHONY: mutant-proofs
 
 # Yosys keeps to one thread, so that two sby jobs stay within two threads.
 mutant-proofs: export YOSYS_MAX_THREADS = 1
 mutant-proofs:
-	@for tool in sby yosys yosys-abc yosys-smtbmc yices-smt2 timeout; do \
+	@for tool in sby yosys yosys-abc yosys-smtbmc yices-smt2 verilator timeout; do \
 	  command -v $$tool > /dev/null || { echo "mutant-proofs: $$tool not found"; exit 1; }; \
 	done
 	rm -rf $(MUTANT_PROOF_BUILD)
@@ -48,6 +52,12 @@ mutant-proofs:
 	    echo "mutant-proofs: $$proof.sby timed out after $(MUTANT_PROOF_TIMEOUT) s"; \
 	  fi; \
 	  grep -E '\] DONE \(' $(MUTANT_PROOF_BUILD)/$$proof.log; \
+	done; \
+	for pair in $(MUTANT_PROOF_PAIRS); do \
+	  echo "mutant-proofs: scripts/scheduler_pair.sh $$pair"; \
+	  timeout -k 60 $(MUTANT_PROOF_TIMEOUT) bash scripts/scheduler_pair.sh $$pair $(MUTANT_PROOF_BUILD)/copies \
+	    $(MUTANT_PROOF_BUILD) $(MUTANT_PROOF_JOBS) > $(MUTANT_PROOF_BUILD)/$$pair.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR)|cycles compared' $(MUTANT_PROOF_BUILD)/$$pair.log; \
 	done; \
 	failed=0; checked=0; \
 	for task in $(MUTANT_PROOF_EXPECT); do \

@@ -277,3 +277,142 @@ dot, passed gatesim 24 of 24, and sign-off's gatesim alone on the engine at
 dd0d798 passed 24 of 24. On the RTL the twelve runs pass (53.3 s), and the
 four-state checks on the RTL and on the top's netlists pass 15 of 15.
 
+
+Survivor 104 of the engine's release draw
+-----------------------------------------
+
+The mutant list of a later release draw of the engine, named after commit
+e3b72fc, has 52 mutants (31 over the whole engine and 21 in control logic).
+Survivors 16 and 22 are caught there by ``virus`` and ``r2``, 10 and 90 are
+marked equivalent, and one mutant survives, 104 of the control draw:
+``rtl/engine/ldpc_edge_cursor.sv:122``, ``move_candidate`` stuck at 1 as the
+condition of the candidate stage's data registers, in the logic of
+``u_decoder.u_scheduler.u_scan_cursor.slice``. It stays a survivor. No test
+can show it, because it changes no output of the scheduler in any state that
+the scheduler can reach. That rests on an argument and a co-simulation of
+every trajectory the scheduler can take, not on a formal proof.
+
+Cause. The record does not say whether the tool forced the enable of the whole
+block or only that of ``slice``, so we made hand-made copies of both readings
+under ``build/``. Each copy changes the scan cursor only, and in all eight
+engines, where sign-off mutates engine 0 alone. We gave the whole-block copy
+three runs, and it passed ``engines`` and failed the other two:
+
+.. code-block:: text
+
+    workload  BENCH FAIL: 15 errors, first: workload codeword 0 (tag d1af) data word 1: expected 854680d52ff977604f931cc28782a40a, got 854680d52ff977604f931cc28786a40a
+    virus     BENCH FAIL: 48 errors, first: engine 0 P0 access rate 48.0% outside 63.7% to 73.3%
+
+The virus run judges each engine on its own, so the whole-block reading would
+have been caught in engine 0 alone. The drawn mutant is therefore the other
+reading, in which ``slice`` loads from the table stage in every cycle. That
+copy passed all twelve runs (64.3 s, against 62.9 s for the RTL on the same
+loaded machine).
+
+While a candidate waits, the table stage holds the next edge in processing
+order. Within a layer-slice that edge has the same slice number, so the
+register keeps its value. Only when the last edge of layer-slice ``k`` waits
+does ``slice`` turn to ``k+1``, and the read then goes out with the other
+old-state set and its valid bit (``set_s3``, ``slice_valid_s3``), which gives
+a wrong ``R_old`` whenever that set holds state. A probe in an uncommitted copy
+of the RTL counted, over all twelve runs and all eight engines, the cycles in
+which the scan cursor held a valid candidate that was not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - first edge
+     - mid-slice
+     - last edge
+   * - update read issued (``update_go``)
+     - 0
+     - 444,902
+     - 0
+   * - bank taken by a posterior write
+     - 14,195
+     - 54,300
+     - 0
+   * - macro taken by an edge-word write
+     - 543
+     - 182
+     - 0
+   * - scoreboard (pending word)
+     - 0
+     - 0
+     - 0
+   * - state words not yet read ahead
+     - 7,831
+     - 0
+     - 0
+   * - pass stopping
+     - 104
+     - 568
+     - 0
+   * - decoder not running
+     - 3,138,155
+     - 506,731
+     - 0
+
+In every one of those cycles the table stage held an edge of the same
+layer-slice. All 17,373 last edges were taken in the cycle in which they
+became the candidate. A trace of engine 0 through a pass of four iterations
+shows why: the scan of a layer-slice issues its last edge 3 to 7 cycles after
+the update of the slice before it has issued its last read (3 cycles in 16
+slices, 4 in 101, 5 in 7 and 7 in 3, and the first slice of the pass has no
+update before it), at the end of a run of one to four scan reads that neither
+an update read nor a write in flight interrupts.
+
+Why it holds in general. Besides its clock and reset, the scheduler's only
+inputs are ``start`` and ``dirty``. A start is taken only while the scheduler is idle with its
+pipeline empty, and it resets the cursors, the slice counters, the
+scoreboard and the read-ahead, so every pass begins in the same state.
+``dirty`` is read only at the end of an iteration, to stop the pass or go on.
+From a start the scheduler therefore follows one fixed trajectory, and a pass
+that stops after iteration 1, 2 or 3 follows it up to that point and then
+issues no read. After the stop and between passes the scan cursor's ``slice``
+reaches only the tags of requests that are not issued, and a core reset
+clears every register that steers the trajectory. Every state that can be
+reached is thus on the trajectory of a four-iteration pass, on one of its
+three stops or in the idle states after a reset, and in none of them does a
+last edge wait.
+
+Check. ``make mutant-proofs`` now also runs the scheduler as written beside a
+copy with the mutant (``tests/cases/mutant_proofs/scheduler_pair.sv``, built
+and run by ``scripts/scheduler_pair.sh``, with the copies written by the same
+generator). It drives passes that stop after iteration 4, 1, 2 and 3, a pass
+cut by a core reset, a start while busy, and a last pass of four iterations,
+and compares all 33 outputs and the scan cursor's ``slice`` in every cycle,
+with the RTL's assertions enabled. The control runs the same pair with one
+change to both copies, so that every last edge waits one cycle, and must
+differ. The target passed in 263 s at two threads:
+
+.. code-block:: text
+
+    mutant-proofs: scripts/scheduler_pair.sh scheduler_mutant
+    28332 cycles compared, 0 with a difference, 505 last edges issued, 0 cycles with a last edge waiting
+    PASS: outputs and scan cursor slice equal in every cycle
+    mutant-proofs: scripts/scheduler_pair.sh scheduler_control
+    28819 cycles compared, 1072 with a difference, 504 last edges issued, 536 cycles with a last edge waiting
+    FAIL: the copies differ from cycle 44
+    mutant-proofs: scheduler_mutant reads PASS as it must
+    mutant-proofs: scheduler_control reads FAIL as it must
+    mutant-proofs: PASS
+
+In the control the first difference is the mutant copy's ``slice``, and four
+cycles later ``set_s3``, which is the cause described above.
+
+What is not a proof. The claim that every reachable state lies on these
+passes is read from the RTL, and the pair shows agreement only along them. A
+bounded model check of the pair in SymbiYosys (smtbmc with yices, one thread)
+reached step 25 in 14 minutes, against the 7,184 cycles of a four-iteration
+pass. An inductive proof would need an invariant that pins down the whole
+schedule, which we did not attempt. If a change to the scheduler, the
+processing order or the bank map ever lets a last edge wait, the pair fails,
+and the mutant may then show in the decoded words.
+
+No bench run was added or changed. ``make bench`` on the RTL passes all
+twelve runs in 54.7 s at the end of this work (62.9 s before it, with the
+same runs, on a machine shared with a place-and-route job), and
+``model/check_model.py`` passes 13 of 13. Sign-off's mutant check was not run
+again, and the copies were not run at gate level.

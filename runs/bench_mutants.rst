@@ -223,7 +223,9 @@ Survivors of the engine's release draw
 
 The engine's ``signoff run --release`` on the clean clone of commit d947bf0
 (SIGNOFF PASS, 29 checks, 2,498 s at ``-j 6``) draws its own mutants and
-passed its mutant check with two survivors:
+passed its mutant check with two survivors in the draw over all modules
+(and 104 of the control draw, which this record first left out and which is
+treated in its own section below):
 
 - 16: ``rtl/engine/ldpc_activity.sv:40``, ``u_activity.counter[105]`` stuck
   at 0 (bit 9 of counter 4, CN1), so the counter never passes 511. The virus
@@ -256,8 +258,10 @@ passed its mutant check with two survivors:
       BENCH FAIL: 4 errors, first: llr_map codeword 0 (tag 3119) status: expected 00000000000000000000000000cf3119, got 00000000000000000000000000ce3119 (engine field not compared)
 
   The second codeword ends after 12 iterations instead of 11, and the
-  decoded and failed counters are one off. The bench now kills the mutant;
-  sign-off's mutant check has not been run again.
+  decoded and failed counters are one off. The bench now kills the mutant.
+
+The release run on the clean clone of commit e3b72fc drew the same mutants,
+and its mutant check caught both 16 and 22.
 
 Gate-level benches
 ------------------
@@ -277,12 +281,11 @@ dot, passed gatesim 24 of 24, and sign-off's gatesim alone on the engine at
 dd0d798 passed 24 of 24. On the RTL the twelve runs pass (53.3 s), and the
 four-state checks on the RTL and on the top's netlists pass 15 of 15.
 
-
 Survivor 104 of the engine's release draw
 -----------------------------------------
 
-The mutant list of a later release draw of the engine, named after commit
-e3b72fc, has 52 mutants (31 over the whole engine and 21 in control logic).
+The engine's release run on the clean clone of commit e3b72fc (SIGNOFF PASS,
+29 checks, ``runs/make_signoff.rst``) drew the same 52 mutants as at d947bf0 (31 over the whole engine and 21 in control logic).
 Survivors 16 and 22 are caught there by ``virus`` and ``r2``, 10 and 90 are
 marked equivalent, and one mutant survives, 104 of the control draw:
 ``rtl/engine/ldpc_edge_cursor.sv:122``, ``move_candidate`` stuck at 1 as the

@@ -54,7 +54,7 @@ The figures of the old top come from an earlier session's routed top, built on t
 
 RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. The threshold ECO settles the flat timing without a change at synthesis. The merged link pipes stay in the netlist, and the flat setup margin on the configuration lines is 7.1 ps.
 
-Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's release draw are caught by it on hand-made copies); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler over all its trajectories (`make mutant-proofs`); CI split into three lanes.
+Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's release draw are caught by it on hand-made copies); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler along the passes that the RTL allows, with a written argument that they are all its trajectories, not a proof (`make mutant-proofs`); CI split into three lanes.
 
 Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session, and each stage's content stamp lets the next invocation on the same clone go on from the last finished stage. On the clean clone (its `build/` a link to a cache folder) the engine is now built, and its sign-off, scan shift and own scripts pass at commit d947bf0; the engine's `signoff run --release` passes there too (29 checks); the top's chain, started there on 27 December at 00:00 UTC, rebuilt the top to its final report and through the ECO with netlists equal byte for byte to those of record, and stopped with the session in the ECO's route stage. The next invocation goes on from there (about five and a half hours to the top's sign-off run, `runs/make_signoff.rst`). Earlier attempts were stopped at the engine's detailed route, once by hand and twice by the kernel for memory beside other runs; the target now keeps its heavy steps apart and runs alone. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter) survives sign-off's draw, since showing it needs over a million counted accesses; a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
@@ -85,7 +85,7 @@ The project needs the machine's `signoff` command (the sign-off of record; only 
 | `make ci` | the test command: model checks, four-state check, signoff's function checks, engine flow through placement with `--early` and the floorplan check, top `--early` |
 | `make bench` | the testbench on the RTL, every run |
 | `make mutant-long` | the bench's long run `+test=counters_long` (3.3 million cycles) on the RTL, which must pass, and on a copy with sign-off's mutant 3 made by `tests/cases/mutant_long/gen_copy.py`, which must fail, in `build/checks/mutant_long` |
-| `make mutant-proofs` | SymbiYosys proofs from `tests/cases/mutant_proofs` that mutants 103 and 109 change no output, and a run of the layer scheduler beside a copy with survivor 104 of the engine's release draw over every trajectory the scheduler can take, each with a control that must fail, on mutated copies of the current RTL made in `build/checks/mutant_proofs` |
+| `make mutant-proofs` | SymbiYosys proofs from `tests/cases/mutant_proofs` that mutants 103 and 109 change no output, and a run of the layer scheduler beside a copy with survivor 104 of the engine's release draw along the passes that the RTL allows (stops after each iteration, a reset inside a pass, a start while busy), each with a control that must fail, on mutated copies of the current RTL made in `build/checks/mutant_proofs` |
 | `make model` | regenerates the code table and the test cases |
 | `make engine-place`, `make top-place` | the flows up to placement (later stages: `-cts`, `-route`, `-final`, `engine-eco`, `engine-abstract`, `top-grt`, `top-route`, then on the top's routed database `top-eco`, `top-eco_route`, `top-link_route`, `top-link_route2` and `top-vt_eco`) |
 | `make handoff` | both levels' GDS, LEF, Liberty at three corners, netlist, SPEF and one self-contained SDC a mode, in `build/handoff` |

@@ -423,6 +423,19 @@ named above, and the run records give the details.
      - no release 1.0
      - no ``make signoff`` from a clean checkout has yet run through the
        top's stages, which take more than one session
+   * - mutant 3 of the top's sign-off draw
+     - survives the sign-off's mutant check (bit 20 of an engine's CN0
+       activity counter stuck at 0)
+     - the bench's runs count too few accesses to set bit 20; the long run
+       ``+test=counters_long`` (``make mutant-long``, outside CI and
+       sign-off) catches it
+   * - mutant 104 of the engine's control draw
+     - survives the engine's release run (the scan cursor's ``slice``
+       register loaded in every cycle)
+     - no reachable state of the scheduler lets the last edge of a
+       layer-slice wait, so no output changes; ``make mutant-proofs`` runs
+       the scheduler beside the mutant along its passes, which is no formal
+       proof
    * - configuration lines into the engines
      - flat setup margin of 7.1 ps at the slow corner
      - synthesis merged the eight links' identical configuration pipes

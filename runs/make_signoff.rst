@@ -282,8 +282,14 @@ beside each other with certainty.
      - 1 h 17 min (detailed route 1 h 2 min, 29.8 GB at its peak)
      - 0 violations; the netlist equals the working checkout's byte for byte;
        done at 07:56
-   * - top, second link route stage
-     - started 07:56
+   * - top, second link route stage (detailed route at 12 threads, final
+       report, GDS)
+     - 1 h 4 min (detailed route 51 min, 29.4 GB at its peak)
+     - 684, 135, 129 and 0 violations, as in the working checkout's build;
+       the netlist equals the working checkout's byte for byte; done at
+       09:00
+   * - top, threshold ECO
+     - started 09:00
      -
 
 The engine's release run was repeated on the clone at commit e3b72fc, beside
@@ -304,8 +310,8 @@ cursor's candidate registers stuck at 1 (``runs/bench_mutants.rst``).
 Open
 ----
 
-The sixth invocation runs on: the second link route stage and the threshold
-ECO (about an hour and a half from 07:56), the top's hand-off views,
+The sixth invocation runs on: the threshold ECO (about 15 minutes from
+09:00), the top's hand-off views,
 four-state and scan checks, own scripts and virus toggles, and then the
 top's sign-off run alone (about an hour and a half). The top's ``signoff run
 --release`` and release 1.0 follow on commit e3b72fc, on which both levels'

@@ -289,8 +289,41 @@ beside each other with certainty.
        the netlist equals the working checkout's byte for byte; done at
        09:00
    * - top, threshold ECO
-     - started 09:00
+     - 25 min
+     - 44 swaps in each mode, flat setup -42.2 ps before and +7.1 ps after at
+       SS; the netlist and the swap list equal the working checkout's byte
+       for byte, and the SPEF does but for its date line; done at 09:26
+   * - four-state, routed netlists of both levels
+     - 199 s
+     - pass (15 of 15)
+   * - scan shift, top and engine netlists
+     - 411 s
+     - pass, 276 of 276 chains, 51,026 flops, longest chain 248
+   * - hand-off views of both levels
+     - 825 s
+     - written; each mode's SDC read back with the same counts (28 or 29
+       at the top, 24 to 26 at the engine)
+   * - own scripts, top
+     - 1,805 s
+     - pass: flat timing +7.1 ps setup SS, +2.0 ps hold FF in func and
+       mbist (shift +4.5 ps hold FF); skew 74.5 / 72.6 ps; SLVT 5.06%
+   * - virus flop toggles, RTL, engine netlist, top netlists
+     - 843 s
+     - **failed** at the top's netlists: RTL 1.012 engine and 1.005 top,
+       engine netlist 1.012, then the top's bench did not build
+       (``%Error-MODMISSING: ... Cannot find file containing module:
+       'ICGx8DC_ASAP7_75t_R'``)
+   * - ``signoff run signoff/ldpc_top.toml -j 8 --record``
+     - started 10:00
      -
+
+The virus toggle check had last run on the netlists of 24 December
+(``runs/virus_toggle.rst``), before the top's ECO. Since the ECO, the top's
+netlist holds one ``ICGx8DC_ASAP7_75t_R``, and the toggle bench modelled only
+the ``ICGx2_ASAP7_75t_R`` that synthesis uses. The bench's cell models now
+give every clock gate of the libraries the ``ICGx2`` model under its own name
+(``scripts/virus/virus.mk``), as the scan shift's models did already. The
+step has to run again on the clone at that commit.
 
 The engine's release run was repeated on the clone at commit e3b72fc, beside
 the top's ECO route stage, at three threads so that the two kept to the
@@ -310,9 +343,7 @@ cursor's candidate registers stuck at 1 (``runs/bench_mutants.rst``).
 Open
 ----
 
-The sixth invocation runs on: the threshold ECO (about 15 minutes from
-09:00), the top's hand-off views,
-four-state and scan checks, own scripts and virus toggles, and then the
-top's sign-off run alone (about an hour and a half). The top's ``signoff run
+The sixth invocation runs on in the top's sign-off run (about an hour and a
+quarter from 10:00). The top's ``signoff run
 --release`` and release 1.0 follow on commit e3b72fc, on which both levels'
 runs are made.

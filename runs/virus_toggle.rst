@@ -67,6 +67,29 @@ engine). A missing run, a run without BENCH PASS, missing FIGURE lines and a
 window under 1,000 cycles fail too. Builds took 90 s (RTL), 401 s (engine
 netlist, 5.6 GB) and 488 s (top netlist, 6.3 GB) on two threads.
 
+Final netlists
+--------------
+
+The top's netlist after its ECO holds one ``ICGx8DC_ASAP7_75t_R``, which the
+toggle bench had no model for, so ``make virus-toggle`` stopped at the top's
+build in the sixth ``make signoff`` on the clean clone of commit e3b72fc
+(``runs/make_signoff.rst``; RTL and engine netlist passed there with the
+figures above). Every clock gate of the libraries now gets the bench's
+``ICGx2`` model under its own name. ``make virus-toggle-top`` then ran in the
+working checkout on the threshold ECO's netlist (variant ``vt``, equal byte
+for byte to the clone's) with the rebuilt engine's netlist:
+
+.. code-block:: text
+
+    level top, flops: engine 5782, engines 40474, own 4778
+    engine                    5782   0.12111   0.11962   1.012  PASS
+    top                      51034   0.10853   0.10784   1.006  PASS
+    2 passed, 0 failed
+
+The build took 565 s and 6.3 GB on two threads. The figures equal those of
+the netlists of 24 December in every digit given. The whole target has not
+been run again on the clone at this commit.
+
 Weaknesses
 ----------
 

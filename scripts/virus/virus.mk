@@ -26,15 +26,22 @@ VIRUS_SOURCES_top = $(VIRUS_TOP_NETLIST) $(VIRUS_ENGINE_NETLIST) $(VIRUS_BUILD)/
 # Cell models from Liberty
 # The kit's Verilog models rest on UDP tables and specify-block delayed signals, which Verilator
 # cannot run, so Yosys writes plain models from the Liberty functions of all three flavours.
-# Yosys skips the clock gates (no function on IQ), and tb/models stands in for ICGx2.
+# Yosys skips the clock gates (no function on IQ), so every clock gate of the libraries gets the
+# model of tb/models/ICGx2_ASAP7_75t_R.sv under its own name. The top's ECO put in an ICGx8DC.
 VIRUS_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIRUS_LIBERTY = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIRUS_NLDM)/asap7sc7p5t_, \
   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
   SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+VIRUS_GATE_MODEL = tb/models/ICGx2_ASAP7_75t_R.sv
 
-$(VIRUS_BUILD)/cells.v: $(VIRUS_LIBERTY)
+$(VIRUS_BUILD)/cells.v: $(VIRUS_LIBERTY) $(VIRUS_GATE_MODEL)
 	@mkdir -p $(@D)
-	yosys -q -l $(VIRUS_BUILD)/cells.log -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+	yosys -q -l $(VIRUS_BUILD)/cells.log -p '$(foreach lib,$(VIRUS_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part'
+	gates=$$(for lib in $(VIRUS_LIBERTY); do zcat -f $$lib; done | grep -o 'cell *( *ICG[A-Za-z0-9_]*' \
+	  | sed 's/.*( *//' | sort -u | grep -v -x $(basename $(notdir $(VIRUS_GATE_MODEL)))); \
+	test -n "$$gates" || { echo "virus: no clock gate found in the Liberty files"; exit 1; }; \
+	for gate in $$gates; do sed "s/^module ICGx2_ASAP7_75t_R\b/module $$gate/" $(VIRUS_GATE_MODEL) >> $@.part; done
+	mv $@.part $@
 
 # Flops of the RTL, as Yosys infers them
 VIRUS_READ_RTL = read_slang --keep-hierarchy $(addprefix --blackboxed-module ,$(VIRUS_MACROS)) --top ldpc_top $(VIRUS_SOURCES_rtl)

@@ -2,25 +2,15 @@
 
 Aljanah-LDPC is the soft-decision retry decoder of an enterprise SSD controller. Codewords that failed hard decoding arrive with a 3-bit soft sample per cell and the adjacent word line's hard bit. Eight identical engines (`ldpc_engine`, 11 SRAMs each) run layered min-sum decoding of a 9,216-bit quasi-cyclic code, and before each of up to three outer passes an engine cancels bit-line and word-line interference and remaps the channel LLRs. The top (`ldpc_top`) dispatches codewords, collects results, descrambles them, checks the sector CRC-32 and holds the register port. The target is ASAP7 at 1.0625 GHz (941 ps) at the slow corner.
 
-![placed engine](runs/ldpc_engine_placed.png)
-
-The placed engine: the SRAM columns face three channels, and the logic band along the south edge faces the top's central channel, with the link pins on the east edge.
-
-## Status
-
-The design is not signed off yet: both levels have read SIGNOFF PASS on one set of builds and the project's own scripts pass at both levels, but the one `make signoff` from a clean checkout that signs the design off has not yet run through the top, and no release is declared. `ldpc_engine` reads **SIGNOFF PASS** (its whole `signoff run --record` at the virus power, repeated exactly on clean clones of commits 1f66b41 and d947bf0 by `make signoff`, the second with the bench's twelve runs; `runs/make_signoff.rst`, `runs/ldpc_engine_rebuild.rst`). `ldpc_top` was built on that engine from the flow of commit cd3442b and taken through three ECOs on its routed database, the ECO's route stage, two link route stages and a threshold ECO (`runs/ldpc_top_eco.rst`). The link route stages (commits 5aa74c8 and cb54ca3) route the link wires to the outer engines again on M6 and M7, where the global route had laid them on M2 and M3 detours, and take the slew at the outer engines' pins from 88 pins over the 320 ps limit to none. Flat timing across the hierarchy still missed setup by 42.2 ps on eight configuration lines, because synthesis merged the eight links' configuration pipes into `u_link_7`'s and one flop drives all eight engines across the die. The threshold ECO (commit 0bcaba7, `make top-vt_eco`) finds the top's LVT and RVT cells on those paths by flat timing and swaps 44 of them to their SLVT twins, which have the same outline, pins and metal, so no wire changes; flat setup then reads +7.1 ps. Its database is the top of record. Its whole `signoff run --record` (`-j 8`, commit 705d569) reads **SIGNOFF PASS**, 29 checks passed (setup +11.1 ps, hold +2.0 ps, slew at most 316.7 ps against 320, the deck in its sampled windows, LVS, routing, IR 1.70%, power 663.6 mW, levels). The project's own scripts on it pass: flat timing in every mode and corner (setup +7.1 ps at SS, hold +2.0 ps at FF), skew across the hierarchy (74.5 ps SS, 72.6 ps FF), SLVT share 5.06%, the four-state check on its netlists (15 of 15) and the scan shift of all 276 chains. The only rows left in `signoff/pending` are the virus access rates, listed with their bounds.
-
-![routed engine](runs/ldpc_engine_routed.png)
-
-The routed engine (third build; flow's final picture).
-
 ![routed top](runs/ldpc_top_routed.png)
 
 The top of commit cd3442b after its third ECO, the ECO's route stage and the two link route stages (flows of commits ebd6bdc, 5a6f864, 5aa74c8 and cb54ca3), routed with no violation, drawn from its GDS without M8 and M9 (`make top-handoff-picture`): eight engines around the spine, the central channel between the two rows, the outer engines' links crossing the inner engines on M6. The threshold ECO that follows changes no metal.
 
+## Results
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| engine `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` 29 checks, SIGNOFF PASS; on the clean clone of 1f66b41, 27 and 28 (lock not applicable outside the workplace); on the clean clone of d947bf0 with the twelve-run bench, 28 and 29 | `runs/ldpc_engine_rebuild.rst`, rebuild; `runs/make_signoff.rst` |
+| engine `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, within `make signoff` on the clean clone of commit e3b72fc; with `--release` on the same clone, SIGNOFF PASS, 29 checks; the same figures as the rebuild and as the clean clones of 1f66b41 and d947bf0 | `runs/make_signoff.rst`, sixth invocation; `runs/ldpc_engine_rebuild.rst` |
 | engine setup, routed, every mode, SS | 0 ps | +12.7 ps | same run |
 | engine hold, routed, every mode, FF | 0 ps | +2.6 ps (thin against the 4 to 6 ps that flat timing took from an earlier engine) | same run |
 | engine static IR drop at virus power | 0.4% (aim 0.34%) | 0.243% VDD, 0.308% VSS | same run |
@@ -48,17 +38,37 @@ The top of commit cd3442b after its third ECO, the ECO's route stage and the two
 | virus access, check-node macros | 80% | 32%, bound 35.1% (listed miss) | same |
 | cycles per codeword | 44,000 | 24,629 | engine run above |
 | line and branch coverage | 90% | 98.9% / 98.4% engine | engine run above |
-| mutants | 26 of 30, 14 of 20 | 93.3%, 90.0% engine; 29 of 30 and 18 of 20 (96.7%, 90.0%) at the top | engine run above; whole run of the threshold ECO |
+| mutants | 26 of 30, 14 of 20 | engine 30 of 30 and 19 of 20 (100%, 95%; survivor 104, `runs/bench_mutants.rst`); top 29 of 30 and 18 of 20 (96.7%, 90.0%; survivors 3, 103, 109) | engine `--release` at e3b72fc; whole run of the threshold ECO |
 
 The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO of commit ebd6bdc, the ECO's route stage of commit 5a6f864, the link route stages of commits 5aa74c8 and cb54ca3 and the threshold ECO of commit 0bcaba7 (whole sign-off run of the threshold ECO with `--record` at commit 705d569, the project's own scripts on its routed netlist and SPEF); figures of the earlier stages are given where they are compared. Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41; a run at commit a08db7b failed gatesim on the bench's twelfth run (22 of 24), because the engine's gate-level bench names the macros `u_u_cn_N.u_macro` and no fault was planted; after the fix (commit dd0d798) the engine's whole `signoff run --record` passed again within `make signoff` on a clean clone of commit d947bf0 (SIGNOFF PASS, 28 checks, 1,714 s; the same 18 figures in every digit; `runs/make_signoff.rst`).
 
 RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `rtl/`. The threshold ECO settles the flat timing without a change at synthesis. The merged link pipes stay in the netlist, and the flat setup margin on the configuration lines is 7.1 ps.
 
-Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's release draw are caught by it on hand-made copies); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check; the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler along the passes that the RTL allows, with a written argument that they are all its trajectories, not a proof (`make mutant-proofs`); CI split into three lanes.
+## Status
 
-Open (the virus access rates are listed in `signoff/pending`): one `make signoff` from a clean checkout through both levels and release 1.0. The top's chain runs from synthesis through seven stages to the threshold ECO, about ten hours with the engine on this machine, so the run takes more than one session, and each stage's content stamp lets the next invocation on the same clone go on from the last finished stage. On the clean clone (its `build/` a link to a cache folder) the engine is now built, and its sign-off, scan shift and own scripts pass at commit d947bf0; the engine's `signoff run --release` passes there too (29 checks); the top's chain, started there on 27 December at 00:00 UTC, rebuilt the top to its final report and through the ECO with netlists equal byte for byte to those of record, and stopped with the session in the ECO's route stage. The next invocation goes on from there (about five and a half hours to the top's sign-off run, `runs/make_signoff.rst`). Earlier attempts were stopped at the engine's detailed route, once by hand and twice by the kernel for memory beside other runs; the target now keeps its heavy steps apart and runs alone. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 (bit 20 of an activity counter) survives sign-off's draw, since showing it needs over a million counted accesses; a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it (`runs/bench_mutants.rst`). The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
+The design is not signed off yet, and release 1.0 is not declared. The one `make signoff` from a clean checkout that signs it off runs on a clone of commit e3b72fc, where each stage's content stamp carries the finished stages from one invocation to the next, because the top's chain alone takes about ten hours (`runs/make_signoff.rst`). Its sixth invocation, started at 04:53 UTC on 27 December, gave these results:
 
-CI: a clean clone of commit dd0d798 passed `.ci/run` in 19 min 6 s beside the engine's gatesim, the bench and the four-state checks (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set), and one of f59200e in 18 min 29 s. One of commit 705d569 failed in the four-state check, which could not read the macro models' new fault setup; f59200e fixed that. Later commits change run records and this README only.
+- `ldpc_engine` reads **SIGNOFF PASS** (`signoff run --record`, 28 checks, 1,814 s, the same 18 figures as the record), and its scan shift (32 of 32 chains), own scripts and the four-state check pass. Its `signoff run --release` on the same clone passes too (29 checks, 4,147 s at three threads), with 30 of 30 mutants caught over all modules and 19 of 20 in control logic.
+- `ldpc_top` was rebuilt there through all twelve stages, from synthesis to the threshold ECO. From the final report on, every stage's routed netlist equals the build of record byte for byte, the detailed routes end with the same marker counts (0 after the ECO's route stage and both link route stages), and the threshold ECO's SPEF equals the record's but for its date line.
+- On that top the four-state check of both netlists passes (15 of 15), the scan shift of all 276 chains passes, the hand-off views are written, and the own scripts pass (flat setup +7.1 ps at SS, hold +2.0 ps at FF, skew 74.5 / 72.6 ps, SLVT 5.06%).
+- The virus toggle step failed at the top's netlist, whose ECO put in a clock gate (`ICGx8DC`) that the toggle bench did not model. Commit 10c5171 models every clock gate, and the check then passes on the same netlist in the working checkout (1.006, `runs/virus_toggle.rst`), but it has not run again on the clone.
+- The top's `signoff run --record` started at 10:00 and had not ended when this README was written.
+
+The top's figures in the table above therefore still come from its sign-off run of record in the working checkout (commit 705d569), on the same netlist.
+
+Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's first release draw are caught by it in the release run at e3b72fc); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check (its top bench now models every clock gate, 1.006 on the threshold ECO's netlist); the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler along the passes that the RTL allows, with a written argument that they are all its trajectories, not a proof (`make mutant-proofs`); CI split into three lanes.
+
+Open (the virus access rates are listed in `signoff/pending`): the top's sign-off run on the clean clone; a seventh invocation of `make signoff` on a commit with the virus toggle fix, in which every step has to pass (the stamps carry the builds, so it takes about two and a half hours); `signoff run --release` of the top (and the engine's again) on that commit; and release 1.0 on it. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 of the top's draw (bit 20 of an activity counter) survives sign-off's check, since showing it needs over a million counted accesses, and a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it; mutant 104 of the engine's control draw survives too, and changes no output along the passes that the RTL allows, which `make mutant-proofs` shows by a side-by-side run, not a proof (`runs/bench_mutants.rst`); the flat setup margin of 7.1 ps on the configuration lines. The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
+
+CI: the landing of commit e3b72fc passed `.ci/run` in 1,285 s (21 min) on a clean checkout. Earlier, a clean clone of commit dd0d798 passed it locally in 19 min 6 s (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set). Later commits add the scheduler's side-by-side run to `make mutant-proofs`, the virus bench's clock gate models and run records, none of which CI runs, and CI has not been run locally on them.
+
+The placed and the routed engine:
+
+![placed engine](runs/ldpc_engine_placed.png)
+
+The SRAM columns face three channels, and the logic band along the south edge faces the top's central channel, with the link pins on the east edge.
+
+![routed engine](runs/ldpc_engine_routed.png)
 
 ## Layout of the repository
 

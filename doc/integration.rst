@@ -421,8 +421,11 @@ named above, and the run records give the details.
        slice over four macros
    * - release
      - no release 1.0
-     - no ``make signoff`` from a clean checkout has yet run through the
-       top's stages, which take more than one session
+     - ``make signoff`` on a clean clone rebuilt both levels to the netlists
+       of record and signed off the engine, but its virus toggle step
+       stopped on a clock gate of the top's ECO that the toggle bench did
+       not model (fixed since), and the top's ``signoff run --release`` has
+       not run yet
    * - mutant 3 of the top's sign-off draw
      - survives the sign-off's mutant check (bit 20 of an engine's CN0
        activity counter stuck at 0)

@@ -314,8 +314,13 @@ beside each other with certainty.
        (``%Error-MODMISSING: ... Cannot find file containing module:
        'ICGx8DC_ASAP7_75t_R'``)
    * - ``signoff run signoff/ldpc_top.toml -j 8 --record``
-     - started 10:00
-     -
+     - 4,618 s (drc 77 minutes of it, 612 sampled windows)
+     - **SIGNOFF PASS**, 29 passed; not applicable: frozen, antenna,
+       rebuilt, faults, record. ``runs/signoff.csv`` did not change, so its
+       19 figures equal the record of commit 705d569 in every digit
+   * - whole invocation
+     - 22,989 s (6 h 23 min)
+     - failed, with one failed step: ``virus-toggle``
 
 The virus toggle check had last run on the netlists of 24 December
 (``runs/virus_toggle.rst``), before the top's ECO. Since the ECO, the top's
@@ -339,6 +344,27 @@ over all modules caught, one equivalent). In the control draw 19 are caught,
 one is equivalent, and one survives, number 104, which the earlier record
 did not name: ``rtl/engine/ldpc_edge_cursor.sv:122``, the enable of the scan
 cursor's candidate registers stuck at 1 (``runs/bench_mutants.rst``).
+
+The top's sign-off run on the clean clone::
+
+    PASS  slack        51 of 51 items passed, 440 s
+    PASS  bench        16 of 16 items passed, 613 s
+    PASS  gatesim      24 of 24 items passed, 698 s
+    PASS  mutants      2 of 2 items passed, 2280 s
+    PASS  drc          3 of 3 items passed, 4609 s
+    SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its mutant check drew the same survivors as the run of record (3, 103 and
+109), and noted that it did not try them for equivalence, because its Yosys
+run was ended by signal 9 (``yosys exited with -9``). Peak memory was not
+logged. The check passed on its counts, as before.
+
+So at commit e3b72fc every level reads SIGNOFF PASS in ``make signoff`` from
+a clean checkout, and every project script passes but the virus toggles,
+which stopped on a missing model and not on a figure. The clone was then
+moved to commit 644d6dd, whose changes since e3b72fc touch the virus bench's
+cell models, the mutant-proofs target and records, and ``make
+virus-toggle`` was run there alone.
 
 Open
 ----

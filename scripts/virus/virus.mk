@@ -34,7 +34,9 @@ VIRUS_LIBERTY = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIRUS_NLDM)/asap7sc7p5t_
   SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
 VIRUS_GATE_MODEL = tb/models/ICGx2_ASAP7_75t_R.sv
 
-$(VIRUS_BUILD)/cells.v: $(VIRUS_LIBERTY) $(VIRUS_GATE_MODEL)
+# The models are remade when this file changes, since a build folder from before the clock gate
+# models kept its old cells.v and the top's bench stopped again.
+$(VIRUS_BUILD)/cells.v: $(VIRUS_LIBERTY) $(VIRUS_GATE_MODEL) scripts/virus/virus.mk
 	@mkdir -p $(@D)
 	yosys -q -l $(VIRUS_BUILD)/cells.log -p '$(foreach lib,$(VIRUS_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part'
 	gates=$$(for lib in $(VIRUS_LIBERTY); do zcat -f $$lib; done | grep -o 'cell *( *ICG[A-Za-z0-9_]*' \

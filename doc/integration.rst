@@ -422,10 +422,10 @@ named above, and the run records give the details.
    * - release
      - no release 1.0
      - ``make signoff`` on a clean clone rebuilt both levels to the netlists
-       of record and signed off the engine, but its virus toggle step
+       of record and both read SIGNOFF PASS there, but its virus toggle step
        stopped on a clock gate of the top's ECO that the toggle bench did
-       not model (fixed since), and the top's ``signoff run --release`` has
-       not run yet
+       not model; it passed after the fix, in a separate run, and the top's
+       ``signoff run --release`` has not run yet
    * - mutant 3 of the top's sign-off draw
      - survives the sign-off's mutant check (bit 20 of an engine's CN0
        activity counter stuck at 0)

@@ -364,12 +364,35 @@ a clean checkout, and every project script passes but the virus toggles,
 which stopped on a missing model and not on a figure. The clone was then
 moved to commit 644d6dd, whose changes since e3b72fc touch the virus bench's
 cell models, the mutant-proofs target and records, and ``make
-virus-toggle`` was run there alone.
+virus-toggle`` was run there alone. It stopped again on the same missing
+module: the clone's ``build/virus/cells.v`` was newer than the Liberty files
+and the gate model, so make kept the old models. The models now depend on
+the virus makefile too (commit eb08274), and on the clone at that commit
+``make virus-toggle`` passed at every level in about 20 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scope
+     - virus / workload
+   * - RTL
+     - engine 0, top
+     - 1.012, 1.005
+   * - engine netlist
+     - engine 0
+     - 1.012
+   * - top netlists (threshold ECO)
+     - engine 0, top
+     - 1.012, 1.006 (build 571 s, 6.3 GB)
 
 Open
 ----
 
-The sixth invocation runs on in the top's sign-off run (about an hour and a
-quarter from 10:00). The top's ``signoff run
---release`` and release 1.0 follow on commit e3b72fc, on which both levels'
-runs are made.
+Every step of ``make signoff`` has now passed on the clean clone, but not
+in one invocation at one commit: the virus toggles passed at eb08274 after
+failing at e3b72fc. A seventh invocation on the clone at the commit that is
+to become release 1.0 reruns every step on the stamped builds (about two and
+a half hours: the engine's sign-off, the top's light steps and the top's
+sign-off), and the top's ``signoff run --release`` (about 80 minutes) and
+the engine's again follow on the same commit. Release 1.0 is declared there.

@@ -46,19 +46,19 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 ## Status
 
-The design is not signed off yet, and release 1.0 is not declared. The one `make signoff` from a clean checkout that signs it off runs on a clone of commit e3b72fc, where each stage's content stamp carries the finished stages from one invocation to the next, because the top's chain alone takes about ten hours (`runs/make_signoff.rst`). Its sixth invocation, started at 04:53 UTC on 27 December, gave these results:
+The design is not signed off yet, and release 1.0 is not declared, because the one `make signoff` has not yet passed every step in a single invocation at one commit. The one `make signoff` from a clean checkout that signs it off runs on a clone of commit e3b72fc, where each stage's content stamp carries the finished stages from one invocation to the next, because the top's chain alone takes about ten hours (`runs/make_signoff.rst`). Its sixth invocation, started at 04:53 UTC on 27 December, gave these results:
 
 - `ldpc_engine` reads **SIGNOFF PASS** (`signoff run --record`, 28 checks, 1,814 s, the same 18 figures as the record), and its scan shift (32 of 32 chains), own scripts and the four-state check pass. Its `signoff run --release` on the same clone passes too (29 checks, 4,147 s at three threads), with 30 of 30 mutants caught over all modules and 19 of 20 in control logic.
 - `ldpc_top` was rebuilt there through all twelve stages, from synthesis to the threshold ECO. From the final report on, every stage's routed netlist equals the build of record byte for byte, the detailed routes end with the same marker counts (0 after the ECO's route stage and both link route stages), and the threshold ECO's SPEF equals the record's but for its date line.
 - On that top the four-state check of both netlists passes (15 of 15), the scan shift of all 276 chains passes, the hand-off views are written, and the own scripts pass (flat setup +7.1 ps at SS, hold +2.0 ps at FF, skew 74.5 / 72.6 ps, SLVT 5.06%).
-- The virus toggle step failed at the top's netlist, whose ECO put in a clock gate (`ICGx8DC`) that the toggle bench did not model. Commit 10c5171 models every clock gate, and the check then passes on the same netlist in the working checkout (1.006, `runs/virus_toggle.rst`), but it has not run again on the clone.
-- The top's `signoff run --record` started at 10:00 and had not ended when this README was written.
+- The virus toggle step failed at the top's netlist, whose ECO put in a clock gate (`ICGx8DC`) that the toggle bench did not model. With every clock gate modelled (commits 10c5171 and eb08274) `make virus-toggle` passed on the clone at eb08274 at every level (top netlists: engine 1.012, top 1.006 of the workload).
+- The top reads **SIGNOFF PASS** there (`signoff run --record`, 29 checks, 4,618 s), and `runs/signoff.csv` did not change, so its 19 figures equal the record of commit 705d569 in every digit. The invocation took 6 h 23 min and failed only in the virus toggle step.
 
-The top's figures in the table above therefore still come from its sign-off run of record in the working checkout (commit 705d569), on the same netlist.
+The top's figures in the table above come from its sign-off run of record in the working checkout (commit 705d569), and the clean clone's run at e3b72fc repeated them on the same netlist.
 
 Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's first release draw are caught by it in the release run at e3b72fc); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check (its top bench now models every clock gate, 1.006 on the threshold ECO's netlist); the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler along the passes that the RTL allows, with a written argument that they are all its trajectories, not a proof (`make mutant-proofs`); CI split into three lanes.
 
-Open (the virus access rates are listed in `signoff/pending`): the top's sign-off run on the clean clone; a seventh invocation of `make signoff` on a commit with the virus toggle fix, in which every step has to pass (the stamps carry the builds, so it takes about two and a half hours); `signoff run --release` of the top (and the engine's again) on that commit; and release 1.0 on it. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 of the top's draw (bit 20 of an activity counter) survives sign-off's check, since showing it needs over a million counted accesses, and a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it; mutant 104 of the engine's control draw survives too, and changes no output along the passes that the RTL allows, which `make mutant-proofs` shows by a side-by-side run, not a proof (`runs/bench_mutants.rst`); the flat setup margin of 7.1 ps on the configuration lines. The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
+Open (the virus access rates are listed in `signoff/pending`): a seventh invocation of `make signoff` on the clone at the commit that is to become release 1.0, in which every step has to pass (the stamps carry the builds, so it takes about two and a half hours); `signoff run --release` of the top (about 80 minutes) and the engine's again on that commit; and release 1.0 on it. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 of the top's draw (bit 20 of an activity counter) survives sign-off's check, since showing it needs over a million counted accesses, and a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it; mutant 104 of the engine's control draw survives too, and changes no output along the passes that the RTL allows, which `make mutant-proofs` shows by a side-by-side run, not a proof (`runs/bench_mutants.rst`); the flat setup margin of 7.1 ps on the configuration lines. The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
 CI: the landing of commit e3b72fc passed `.ci/run` in 1,285 s (21 min) on a clean checkout. Earlier, a clean clone of commit dd0d798 passed it locally in 19 min 6 s (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set). Later commits add the scheduler's side-by-side run to `make mutant-proofs`, the virus bench's clock gate models and run records, none of which CI runs, and CI has not been run locally on them.
 

@@ -52,7 +52,7 @@ The design is not signed off yet, and release 1.0 is not declared, because the o
 - `ldpc_top` was rebuilt there through all twelve stages, from synthesis to the threshold ECO. From the final report on, every stage's routed netlist equals the build of record byte for byte, the detailed routes end with the same marker counts (0 after the ECO's route stage and both link route stages), and the threshold ECO's SPEF equals the record's but for its date line.
 - On that top the four-state check of both netlists passes (15 of 15), the scan shift of all 276 chains passes, the hand-off views are written, and the own scripts pass (flat setup +7.1 ps at SS, hold +2.0 ps at FF, skew 74.5 / 72.6 ps, SLVT 5.06%).
 - The virus toggle step failed at the top's netlist, whose ECO put in a clock gate (`ICGx8DC`) that the toggle bench did not model. With every clock gate modelled (commits 10c5171 and eb08274) `make virus-toggle` passed on the clone at eb08274 at every level (top netlists: engine 1.012, top 1.006 of the workload).
-- The top reads **SIGNOFF PASS** there (`signoff run --record`, 29 checks, 4,618 s), and `runs/signoff.csv` did not change, so its 19 figures equal the record of commit 705d569 in every digit. The invocation took 6 h 23 min and failed only in the virus toggle step.
+- The top reads **SIGNOFF PASS** on the clone at e3b72fc (`signoff run --record`, 29 checks, 4,618 s), and `runs/signoff.csv` did not change, so its 19 figures equal the record of commit 705d569 in every digit. The invocation took 6 h 23 min and failed only in the virus toggle step.
 
 The top's figures in the table above come from its sign-off run of record in the working checkout (commit 705d569), and the clean clone's run at e3b72fc repeated them on the same netlist.
 

@@ -403,10 +403,15 @@ run with ``--record`` (SIGNOFF PASS).
 Open items
 ----------
 
-The block is not signed off yet: both levels read SIGNOFF PASS and the
-project's own scripts pass, but the items below stay open. The virus
-access rates are on the sign-off pending list with the figures of the runs
-named above, and the run records give the details.
+This is release 1.0, commit 85b8cba. At that commit both levels read
+SIGNOFF PASS, and every step of ``make signoff`` passed in one invocation:
+the sign-off of both levels, the hand-off views, four-state on the RTL and
+the netlists, scan shift of every chain, virus toggles and the project's own
+timing, skew, Vt and utilization scripts. ``signoff run --release`` passed at
+both levels at that commit (engine 3,685 s, top 3,507 s). The items
+below stay open as listed misses of the release. The virus access rates are
+on the sign-off pending list with the figures of the runs named above, and
+the run records give the details.
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +424,6 @@ named above, and the run records give the details.
        macros, against 80% (bounds of 69.1% and 35.1%)
      - one posterior access a cycle, and three edge-word accesses per edge
        slice over four macros
-   * - release
-     - no release 1.0
-     - ``make signoff`` on a clean clone rebuilt both levels to the netlists
-       of record and both read SIGNOFF PASS there, but its virus toggle step
-       stopped on a clock gate of the top's ECO that the toggle bench did
-       not model; it passed after the fix, in a separate run, and the top's
-       ``signoff run --release`` has not run yet
    * - mutant 3 of the top's sign-off draw
      - survives the sign-off's mutant check (bit 20 of an engine's CN0
        activity counter stuck at 0)

@@ -261,7 +261,11 @@ treated in its own section below):
   decoded and failed counters are one off. The bench now kills the mutant.
 
 The release run on the clean clone of commit e3b72fc drew the same mutants,
-and its mutant check caught both 16 and 22.
+and its mutant check caught both 16 and 22. The release run at commit
+85b8cba (release 1.0) drew them again with the same verdicts: 30 of 31
+caught over all modules and 19 of 21 in control logic, one equivalent in
+each, survivor 104 in control logic. The test named as the one that caught
+a mutant differs for 31 of the 52; no verdict differs.
 
 Gate-level benches
 ------------------

@@ -386,13 +386,112 @@ the virus makefile too (commit eb08274), and on the clone at that commit
      - engine 0, top
      - 1.012, 1.006 (build 571 s, 6.3 GB)
 
-Open
-----
+Seventh invocation (commit 85b8cba, release 1.0)
+-----------------------------------------------
 
-Every step of ``make signoff`` has now passed on the clean clone, but not
-in one invocation at one commit: the virus toggles passed at eb08274 after
-failing at e3b72fc. A seventh invocation on the clone at the commit that is
-to become release 1.0 reruns every step on the stamped builds (about two and
-a half hours: the engine's sign-off, the top's light steps and the top's
-sign-off), and the top's ``signoff run --release`` (about 80 minutes) and
-the engine's again follow on the same commit. Release 1.0 is declared there.
+The clone was moved from eb08274 to commit 85b8cba by a fast-forward. The
+commits between touch only the README, the integration notes and this
+record, so no stage's content stamp changed, and ``make signoff`` reran every
+check on the builds of the sixth invocation. It was started alone on the
+machine at 12:06 UTC on 27 December::
+
+    make signoff SIGNOFF_TOP_AFTER=signoff-step-engine
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - four-state, RTL
+     - 47 s
+     - pass
+   * - scan shift, engine netlist
+     - 43 s
+     - pass, 32 of 32 chains
+   * - own scripts, engine
+     - 226 s
+     - pass: flat timing +12.7 ps setup SS, +2.6 ps hold FF; skew 55.7 / 50.9
+       ps; SLVT 10.21%; utilization 54.52% placed, 56.41% routed
+   * - ``signoff run signoff/ldpc_engine.toml -j 8 --record``
+     - 1,667 s
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record. ``runs/signoff.csv`` did not change
+   * - top stages, synthesis to threshold ECO
+     - none rebuilt
+     - every stamp up to date (the builds of the sixth invocation)
+   * - hand-off views
+     - none rebuilt
+     - up to date: the views written in the sixth invocation (09:26 to 09:39
+       UTC), both levels, three corners, three modes
+   * - four-state, both routed netlists
+     - 209 s
+     - pass, 15 of 15
+   * - virus toggles
+     - 3 s
+     - pass: RTL 1.012 / 1.005, engine netlist 1.012, top netlists 1.012 /
+       1.006. The step reran the comparison only: its six simulations were
+       up to date from the run on this clone at eb08274, whose inputs are the
+       same
+   * - scan shift, top netlists
+     - 442 s
+     - pass, 276 of 276 chains
+   * - own scripts, top
+     - 1,843 s
+     - pass: flat setup +7.1 ps SS, hold +2.0 ps FF in every mode; skew 74.5
+       / 72.6 ps; SLVT 5.06%
+   * - ``signoff run signoff/ldpc_top.toml -j 8 --record``
+     - 4,339 s
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       faults, record. ``runs/signoff.csv`` did not change: setup +11.1 ps,
+       hold +2.0 ps, 663.6 mW, the same 19 figures as the record of 705d569
+   * - whole invocation
+     - 7,852 s (2 h 11 min)
+     - pass: every step passed; no failed step was listed and make ended
+       without an error
+
+The top's mutant check noted again that its Yosys run for the equivalence
+of survivors 3, 103 and 109 was ended by signal 9, and passed on its counts.
+Its drc check took 4,330 s of the top's run.
+
+The engine's release run went beside the engine's and the top's light steps
+of that invocation, at three threads, from 12:08 to 13:09 UTC::
+
+    signoff run signoff/ldpc_engine.toml -j 3 --release --out build/signoff/engine_release_85b8
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 3,685 s; its record check compared 20 figures with
+``runs/signoff.csv`` and passed. Its mutant draw and verdicts equal those of
+e3b72fc: 30 of 31 caught over all modules (one equivalent), 19 of 21 in
+control logic (one equivalent, survivor 104).
+
+The top's release run followed alone on the machine, at eight threads,
+from 14:17 to 15:16 UTC::
+
+    signoff run signoff/ldpc_top.toml -j 8 --release --out build/signoff/top_release_85b8
+    PASS  mutants      2 of 2 items passed, 1954 s
+    PASS  drc          3 of 3 items passed, 3506 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 3,507 s. Its record check compared 21 figures with
+``runs/signoff.csv`` and passed (setup +11.1 ps, hold +2.0 ps, 663.6 mW).
+Its mutant draw gave 29 of 30 caught over all modules and 18 of 20 in
+control logic, with the survivors of the run of record (3, 103 and 109);
+it noted again that its Yosys run for their equivalence was ended by
+signal 9. Peak memory was not logged.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 85b8cba (local tag ``release-1.0``). On it, every
+step of ``make signoff`` passed in one invocation, and ``signoff run
+--release`` passed at both levels. The stages themselves were built from an
+empty ``build/`` by the sixth invocation at e3b72fc, whose stage inputs equal
+85b8cba's; the seventh reran every check on them. The figures that these
+runs print (sign-off's figure lines and the own scripts' summaries) equal the
+README's in every digit given; the drop figures and the worst slew were not
+printed by them and were not compared. Its listed misses (virus access rates,
+mutants 3 and 104, the engine's unused ECO stage, the 7.1 ps flat margin on
+the configuration lines) stand as the README and the integration notes list
+them.

@@ -10,7 +10,8 @@ The top of commit cd3442b after its third ECO, the ECO's route stage and the two
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| engine `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, within `make signoff` on the clean clone of commit e3b72fc; with `--release` on the same clone, SIGNOFF PASS, 29 checks; the same figures as the rebuild and as the clean clones of 1f66b41 and d947bf0 | `runs/make_signoff.rst`, sixth invocation; `runs/ldpc_engine_rebuild.rst` |
+| engine `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, within `make signoff` on the clone at commit 85b8cba (release 1.0); with `--release` at the same commit, SIGNOFF PASS, 29 checks; the same figures as the rebuild and as the clean clones of 1f66b41, d947bf0 and e3b72fc | `runs/make_signoff.rst`, seventh invocation; `runs/ldpc_engine_rebuild.rst` |
+| top `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, within `make signoff` at commit 85b8cba (release 1.0); with `--release` at the same commit, SIGNOFF PASS, 30 checks (its record check passes too); the same 19 figures as the record of commit 705d569 | `runs/make_signoff.rst`, seventh invocation |
 | engine setup, routed, every mode, SS | 0 ps | +12.7 ps | same run |
 | engine hold, routed, every mode, FF | 0 ps | +2.6 ps (thin against the 4 to 6 ps that flat timing took from an earlier engine) | same run |
 | engine static IR drop at virus power | 0.4% (aim 0.34%) | 0.243% VDD, 0.308% VSS | same run |
@@ -38,7 +39,7 @@ The top of commit cd3442b after its third ECO, the ECO's route stage and the two
 | virus access, check-node macros | 80% | 32%, bound 35.1% (listed miss) | same |
 | cycles per codeword | 44,000 | 24,629 | engine run above |
 | line and branch coverage | 90% | 98.9% / 98.4% engine | engine run above |
-| mutants | 26 of 30, 14 of 20 | engine 30 of 30 and 19 of 20 (100%, 95%; survivor 104, `runs/bench_mutants.rst`); top 29 of 30 and 18 of 20 (96.7%, 90.0%; survivors 3, 103, 109) | engine `--release` at e3b72fc; whole run of the threshold ECO |
+| mutants | 26 of 30, 14 of 20 | engine 30 of 30 and 19 of 20 (100%, 95%; survivor 104, `runs/bench_mutants.rst`); top 29 of 30 and 18 of 20 (96.7%, 90.0%; survivors 3, 103, 109) | engine `--release` at 85b8cba (same verdicts at e3b72fc); top `--release` at 85b8cba (same survivors as the whole run of the threshold ECO) |
 
 The figures of the old top come from an earlier session's routed top, built on the third engine. The top figures come from the build of commit cd3442b in the working checkout's cache (engine views of the rebuild), through the ECO of commit ebd6bdc, the ECO's route stage of commit 5a6f864, the link route stages of commits 5aa74c8 and cb54ca3 and the threshold ECO of commit 0bcaba7 (whole sign-off run of the threshold ECO with `--record` at commit 705d569, the project's own scripts on its routed netlist and SPEF); figures of the earlier stages are given where they are compared. Figures of the engine are from the rebuild (flow of commit 07a7aa0, the same engine flow as commit 1f66b41) and were repeated exactly on the clean clone of 1f66b41; a run at commit a08db7b failed gatesim on the bench's twelfth run (22 of 24), because the engine's gate-level bench names the macros `u_u_cn_N.u_macro` and no fault was planted; after the fix (commit dd0d798) the engine's whole `signoff run --record` passed again within `make signoff` on a clean clone of commit d947bf0 (SIGNOFF PASS, 28 checks, 1,714 s; the same 18 figures in every digit; `runs/make_signoff.rst`).
 
@@ -46,21 +47,19 @@ RTL freeze: the RTL is frozen at commit 5f9a5a6, the last commit that changed `r
 
 ## Status
 
-The design is not signed off yet, and release 1.0 is not declared, because the one `make signoff` has not yet passed every step in a single invocation at one commit. The one `make signoff` from a clean checkout that signs it off runs on a clone of commit e3b72fc, where each stage's content stamp carries the finished stages from one invocation to the next, because the top's chain alone takes about ten hours (`runs/make_signoff.rst`). Its sixth invocation, started at 04:53 UTC on 27 December, gave these results:
+Release 1.0 is commit 85b8cba (local tag `release-1.0`). At that commit both levels read **SIGNOFF PASS**, and every step of `make signoff` passed in one invocation (`runs/make_signoff.rst`, seventh invocation):
 
-- `ldpc_engine` reads **SIGNOFF PASS** (`signoff run --record`, 28 checks, 1,814 s, the same 18 figures as the record), and its scan shift (32 of 32 chains), own scripts and the four-state check pass. Its `signoff run --release` on the same clone passes too (29 checks, 4,147 s at three threads), with 30 of 30 mutants caught over all modules and 19 of 20 in control logic.
-- `ldpc_top` was rebuilt there through all twelve stages, from synthesis to the threshold ECO. From the final report on, every stage's routed netlist equals the build of record byte for byte, the detailed routes end with the same marker counts (0 after the ECO's route stage and both link route stages), and the threshold ECO's SPEF equals the record's but for its date line.
-- On that top the four-state check of both netlists passes (15 of 15), the scan shift of all 276 chains passes, the hand-off views are written, and the own scripts pass (flat setup +7.1 ps at SS, hold +2.0 ps at FF, skew 74.5 / 72.6 ps, SLVT 5.06%).
-- The virus toggle step failed at the top's netlist, whose ECO put in a clock gate (`ICGx8DC`) that the toggle bench did not model. With every clock gate modelled (commits 10c5171 and eb08274) `make virus-toggle` passed on the clone at eb08274 at every level (top netlists: engine 1.012, top 1.006 of the workload).
-- The top reads **SIGNOFF PASS** on the clone at e3b72fc (`signoff run --record`, 29 checks, 4,618 s), and `runs/signoff.csv` did not change, so its 19 figures equal the record of commit 705d569 in every digit. The invocation took 6 h 23 min and failed only in the virus toggle step.
+- `make signoff` ran on a clone of 85b8cba whose `build/` held the stages of the sixth invocation. That invocation, at commit e3b72fc, built every stage of both levels from an empty `build/` (22,989 s), and no stage input changed between e3b72fc and 85b8cba, so each content stamp held. The seventh invocation took 7,852 s (2 h 11 min) and reran every check: four-state on the RTL and on both routed netlists (15 of 15), scan shift (32 of 32 chains on the engine, 276 of 276 on the top), the own scripts at both levels (flat setup +7.1 ps at SS and hold +2.0 ps at FF on the top, skew 74.5 / 72.6 ps, SLVT 5.06%), the virus toggles (1.012 engine, 1.006 top; the comparison reran on simulations that were up to date from the same clone at eb08274), and `signoff run --record` at both levels (engine 28 checks, 1,667 s; top 29 checks, 4,339 s), which left `runs/signoff.csv` unchanged.
+- `signoff run --release` at the same commit: engine SIGNOFF PASS, 29 checks, 3,685 s at three threads (mutants 30 of 30 and 19 of 20, survivor 104); top SIGNOFF PASS, 30 checks, 3,507 s at eight threads, alone on the machine (mutants 29 of 30 and 18 of 20, survivors 3, 103 and 109, as in the run of record).
+- The hand-off views of both levels (`make handoff`) are those written in the sixth invocation from the same inputs.
 
-The top's figures in the table above come from its sign-off run of record in the working checkout (commit 705d569), and the clean clone's run at e3b72fc repeated them on the same netlist.
+The top's figures in the table above come from its sign-off run of record in the working checkout (commit 705d569); the clean clone's runs at e3b72fc and 85b8cba repeated them on the same netlist.
 
-Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's first release draw are caught by it in the release run at e3b72fc); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check (its top bench now models every clock gate, 1.006 on the threshold ECO's netlist); the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler along the passes that the RTL allows, with a written argument that they are all its trajectories, not a proof (`make mutant-proofs`); CI split into three lanes.
+Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's first release draw are caught by it in the release run at e3b72fc); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check (its top bench now models every clock gate, 1.006 on the threshold ECO's netlist); the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler along the passes that the RTL allows, with a written argument that they are all its trajectories, not a proof (`make mutant-proofs`); CI split into three lanes (19 to 21 minutes); release 1.0 at commit 85b8cba, with every step of `make signoff` passing in one invocation and `signoff run --release` passing at both levels.
 
-Open (the virus access rates are listed in `signoff/pending`): a seventh invocation of `make signoff` on the clone at the commit that is to become release 1.0, in which every step has to pass (the stamps carry the builds, so it takes about two and a half hours); `signoff run --release` of the top (about 80 minutes) and the engine's again on that commit; and release 1.0 on it. Also open: the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 of the top's draw (bit 20 of an activity counter) survives sign-off's check, since showing it needs over a million counted accesses, and a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it; mutant 104 of the engine's control draw survives too, and changes no output along the passes that the RTL allows, which `make mutant-proofs` shows by a side-by-side run, not a proof (`runs/bench_mutants.rst`); the flat setup margin of 7.1 ps on the configuration lines. The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
+Open (the virus access rates are listed in `signoff/pending`, and each item below is a listed miss or weakness of release 1.0): the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 of the top's draw (bit 20 of an activity counter) survives sign-off's check, since showing it needs over a million counted accesses, and a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it; mutant 104 of the engine's control draw survives too, and changes no output along the passes that the RTL allows, which `make mutant-proofs` shows by a side-by-side run, not a proof (`runs/bench_mutants.rst`); the flat setup margin of 7.1 ps on the configuration lines. The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
-CI: the landing of commit e3b72fc passed `.ci/run` in 1,285 s (21 min) on a clean checkout. Earlier, a clean clone of commit dd0d798 passed it locally in 19 min 6 s (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set). Later commits add the scheduler's side-by-side run to `make mutant-proofs`, the virus bench's clock gate models and run records, none of which CI runs, and CI has not been run locally on them.
+CI: the landing of commit 85b8cba passed `.ci/run` in 1,128 s (19 min) on a clean checkout, and that of e3b72fc in 1,285 s. Earlier, a clean clone of commit dd0d798 passed it locally in 19 min 6 s (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set). Commits after 85b8cba change only records and docs.
 
 The placed and the routed engine:
 

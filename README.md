@@ -59,7 +59,7 @@ Closed: specification (with the macro-access bound and the utilization measure),
 
 Open (the virus access rates are listed in `signoff/pending`, and each item below is a listed miss or weakness of release 1.0): the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 of the top's draw (bit 20 of an activity counter) survives sign-off's check, since showing it needs over a million counted accesses, and a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it; mutant 104 of the engine's control draw survives too, and changes no output along the passes that the RTL allows, which `make mutant-proofs` shows by a side-by-side run, not a proof (`runs/bench_mutants.rst`); the flat setup margin of 7.1 ps on the configuration lines. The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 
-CI: the landing of commit 85b8cba passed `.ci/run` in 1,128 s (19 min) on a clean checkout, and that of e3b72fc in 1,285 s. Earlier, a clean clone of commit dd0d798 passed it locally in 19 min 6 s (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set). Commits after 85b8cba change only records and docs.
+CI: the landing of commit 85b8cba passed `.ci/run` in 1,128 s (19 min) on a clean checkout, and that of e3b72fc in 1,285 s. Earlier, a clean clone of commit dd0d798 passed it locally in 19 min 6 s (three lanes; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set). Commits after 85b8cba change only records and docs; a clean clone of commit 7160568 passed `.ci/run` locally in 858 s (14 min; empty HOME, only PATH, FLOW_HOME and PYTHON_EXE set).
 
 The placed and the routed engine:
 

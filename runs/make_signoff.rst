@@ -573,3 +573,28 @@ So at commit 176ae6d the engine reads SIGNOFF PASS with and without
 ``--release`` and its own scripts pass, while the top of the mended RTL is
 not yet routed. The chain from the top's detailed route to its sign-off
 (about seven hours on this machine at release 1.0) is the next work.
+
+Eighth invocation, continued (28 December, from 05:41 UTC)
+-----------------------------------------------------------
+
+The cache of the eighth invocation was still on the machine, so the top's
+stamps through its global route held. The detailed route that had been
+stopped at the end of the last session was started again from the global
+route's database, on the same clone (fast-forwarded to commit 56d9325,
+which changed only records and the README, no stage input), with
+``make top-vt_eco`` at an OOM score of 500, so that the chain runs on from
+the route to the threshold ECO stage by stage.
+
+Sign-off's crossings check was run beside it on the netlist of the global
+route's database, a look ahead of the routed netlist that sign-off judges
+(the database linked as ``6_final.odb`` of a scratch variant)::
+
+    signoff run signoff/ldpc_top.toml --only crossings -D top_variant=xing_grt -j 2 --out build/signoff/xing_grt
+    PASS  crossings    10 of 10 items passed, 73 s
+    SIGNOFF PARTIAL ldpc_top (not signed off): 1 passed; ...
+
+The entry ``qualified/u_reg_file.read_data`` took 32 crossings, one for
+each bit of the read data register (``u_reg_file.read_data[0]`` to
+``[31]`` into ``u_reg_port.reg_rdata``), with no unlisted crossing in
+``func`` or ``mbist``. The check on the routed netlist is part of the
+top's sign-off run, which has not run yet.

@@ -598,3 +598,39 @@ each bit of the read data register (``u_reg_file.read_data[0]`` to
 ``[31]`` into ``u_reg_port.reg_rdata``), with no unlisted crossing in
 ``func`` or ``mbist``. The check on the routed netlist is part of the
 top's sign-off run, which has not run yet.
+
+A second look on the same netlist took the checks of the final netlist that
+need no routed wires::
+
+    signoff run signoff/ldpc_top.toml --only size,structure,rtl,equiv,gatesim,sdc,constrained,exceptions -D top_variant=xing_grt -j 4 --out build/signoff/early_grt
+    PASS  size, structure, equiv, rtl
+    ERROR sdc, exceptions, constrained: extraction found no routed net
+    FAIL  gatesim      12 of 24 items passed, 349 s
+            fail final/test=workload: fails from seed3: %Error: ldpc_layer_scheduler.sv:560:
+            Assertion failed in ldpc_tb.dut.u_u_engine_5.u_decoder.u_scheduler
+
+The three timing checks need the routed database, as expected. Gatesim
+passed every run on the synthesized netlist and every run but the random
+start of seed 3 on this one, where all twelve runs stopped on an assertion
+of engine 5's layer scheduler in the first cycles. The cause is in the
+bench's assertions, not in the netlist: an engine takes its reset through
+pipeline registers without reset (the spine register, the link's reset pipe
+and the engine's two input registers), so from a random start it can see a
+released reset in its first cycles while its state is random, and the
+scheduler's assertions, which are guarded by that reset alone, judge that
+state. The RTL bench built with ``--x-initial unique`` stopped so in 11 of
+24 random starts (``+test=registers``, seeds 1 to 24, at 0 to 2 ns, in
+engines 0, 1, 3, 4, 5, 6 and 7). That release 1.0's netlists passed was the
+draw of the seeds.
+
+The bench now holds the RTL's assertions off (``$assertoff``) until
+``rst_n`` has been asserted for the minimum reset length of the interface
+document, by which the reset must have cleared its distribution into the
+engines. With it, the same RTL bench passed all 24 random starts, the
+project's bench passed its 13 runs, and gatesim on the global route's
+netlist passed 24 of 24 (368 s). A copy of the RTL with an assertion that
+fails on every cycle out of reset stopped at 63 ns from three random starts
+and from the default start, so the assertions are on again once the
+hold-off ends. The scheduler's assertions themselves are still guarded by
+the engine's reset alone; guarding them in the RTL would change the RTL
+inputs of both built levels.

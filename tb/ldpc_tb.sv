@@ -843,6 +843,19 @@ module ldpc_tb;
     end
   endtask
 
+  // Assertions of the RTL are held off until rst_n has been asserted for the
+  // minimum reset length of the interface document (section Resets), the
+  // time by which the reset must have cleared its distribution into the
+  // engines. The engines take the reset through pipeline registers that have
+  // no reset of their own, so from a random start an engine can see a
+  // released reset for its first cycles while the state its assertions judge
+  // is still random. rst_n is asserted from time 0 (power_on).
+  initial begin
+    $assertoff;
+    #(minimum_reset_ns());
+    $asserton;
+  end
+
   task automatic power_on(input bit bist);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;

@@ -634,3 +634,64 @@ and from the default start, so the assertions are on again once the
 hold-off ends. The scheduler's assertions themselves are still guarded by
 the engine's reset alone; guarding them in the RTL would change the RTL
 inputs of both built levels.
+
+The top's detailed route and final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (clone of 56d9325, ``make top-vt_eco``)
+     - time
+     - result
+   * - detailed route, 12 threads, 9 passes
+     - 05:41 to 08:56 (3 h 15 min, up to 25 GB)
+     - 13,169, 5,882, 5,585, 3,392, 2,580, 2,262, 2,032, 1,835 and 1,531
+       markers (release 1.0's build: 11,089 down to 30)
+   * - final report and GDS
+     - 9 min
+     - setup -82.0 ps (TNS -229.1 ps, 7 endpoints), 6 hold endpoints,
+       1,020 slew pins
+   * - ECO, from 09:05
+     - stopped at 09:50 in its detailed route
+     - before repair setup -85.0 ps and hold -24.5 ps; after repair, with
+       the stage's 70 ps model of the engine inputs, setup -108.0 ps and
+       hold +5.0 ps (release 1.0's build: -37.6 ps and +5.0 ps); 1,481
+       cells added, 2,937 nets to route again
+
+Of the 2,032 markers after the seventh pass, 1,644 lie in one 20 um square
+at (320, 220) um and 338 in the next but one at (360, 220) um, where the
+spine crosses the central channel (shorts and end-of-line rules on M2 to
+M5). In 10 um squares of the global route's database the cell density there
+is 0.60 to 0.76 with 24 to 26 pins per square micrometre, the highest of
+the die (the placement target is 0.45). The layout picture of the final
+stage shows the spine's logic gathered at that crossing, with the top third
+of the spine empty. The route did not converge, and the timing after the
+ECO's repair is 70 ps worse than release 1.0's build at the same step, so
+the ECO was stopped: its detailed route (about three hours) could not end
+within the session, and a chain that starts from this placement is not
+expected to route clean.
+
+Two further runs were made, neither in the flow:
+
+- the ECO route stage's marker repair (take up the nets that the markers
+  name, 488 of them, and route again) on the route's database, as a trial;
+  it was killed by the kernel for memory beside the ECO's own route, at 60%
+  of its first pass (3,415 markers at that point);
+- the top's placement with cell padding (2 sites in global placement, 1 in
+  detailed placement), in a build folder of its own: detailed placement
+  failed its check, since the placement improver left 22 edge spacing and
+  27 padding violations. Two trials with the improver off
+  (``ENABLE_DPO = 0``; padding 2 and 1, and 4 and 2) were started at 10:56
+  and had not reached the global route when this record was written.
+
+The engine's whole sign-off run was repeated at commit 0e3ef61 (the bench
+with the assertion hold-off), beside the top's route::
+
+    signoff run signoff/ldpc_engine.toml -j 4 --out build/signoff/engine_1228b
+    PASS  gatesim      24 of 24 items passed, 2922 s
+    PASS  mutants      2 of 2 items passed, 3650 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 3,667 s.

@@ -283,7 +283,8 @@ request may start once ``reg_ack`` is low.
 With both clocks at their rated frequencies an access normally takes 4 to 8
 ``reg_clk`` cycles, counted from the ``reg_clk`` edge that samples ``reg_req``
 high to the first edge that samples ``reg_ack`` high. Reads and writes take 4
-cycles, and ``ACTIVITY`` reads 6 or 7 depending on the phase of the two clocks.
+cycles, and reads of 0x100 to 0x13F (``ACTIVITY``, the unused slots too) 6 or 7
+depending on the phase of the two clocks.
 A table write outside BIST mode can take longer, because it waits until every
 engine is idle (see Table loading).
 

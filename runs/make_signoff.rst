@@ -695,3 +695,83 @@ with the assertion hold-off), beside the top's route::
     SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 It took 3,667 s.
+
+Placement density at the spine's crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's movable cells cover 2,578 um2 of the 32,540 um2 that the engines
+leave free in the core, about 8%. Global placement packs them only as far as
+its target density allows, so at 0.45 they gathered around the crossing and
+left the top third of the spine empty. Cell area and signal pins (pins other
+than the supplies) in 10 um squares of the databases of the first build,
+counted with a short OpenROAD script outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - square (um)
+     - global placement
+     - detailed placement
+     - clock tree and global route
+   * - (320, 220)
+     - 0.51, 13 pins/um2
+     - 0.53, 14
+     - 0.60, 15.5
+   * - (330, 220)
+     - 0.53, 14
+     - 0.57, 15
+     - 0.65, 16.8
+   * - (370, 220)
+     - 0.61, 11
+     - 0.75, 13
+     - 0.76, 13.9
+
+The clock tree stage adds the hold buffers (144 of the 563 cells in the
+square from (320, 219) to (340, 231)); the square at (370, 220) holds 336
+XNOR2x2 of the collector's CRC and descrambler. Those are the squares where
+the detailed router left its markers. Over the whole die, 14 squares lay
+above a density of 0.5 and 9 above 10 pins/um2.
+
+Cell padding, tried first in builds of their own and not in the flow, made
+things worse: with 2 sites in global and 1 in detailed placement the
+placement improver left 22 edge spacing and 27 padding violations, so
+detailed placement failed; with the improver off, that padding gave setup
+-930 ps after the clock tree and -261.7 ps (TNS -34,085 ps) at the global
+route, and padding of 4 and 2 sites left one gcell of global route
+overflow.
+
+A lower target density spreads the cells instead, since the spine has room.
+Two builds of their own from synthesis, four threads each, the same engine
+views, against the first build after the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target density
+     - setup
+     - hold
+     - densest square
+     - most pins
+     - squares over 0.5 / over 10 pins/um2
+   * - 0.45 (first build)
+     - -7.6 ps
+     - +10.1 ps
+     - 0.76
+     - 16.8
+     - 14 / 9
+   * - 0.35
+     - +1.0 ps
+     - +9.2 ps
+     - 0.68
+     - 12.1
+     - 7 / 4
+   * - 0.30
+     - -34.8 ps
+     - +11.4 ps
+     - 0.67
+     - 13.3
+     - 8 / 6
+
+At 0.30 the collector's XOR block stayed together at (360, 220) (0.67,
+13.3 pins/um2) while the other cells moved further apart, and setup lost
+35 ps, so 0.35 went into the flow.

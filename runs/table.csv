@@ -83,3 +83,8 @@ ldpc_top_vt,ldpc_top,vt_eco,11.1,0,2.0,0,0,,80.09,"threshold ECO (0bcaba7): 44 t
 ldpc_engine_1228,ldpc_engine,final,12.68,0,2.639,0,0,6076,56.41,engine built again from an empty folder on the inputs of 176ae6d (those of release 1.0); same sign-off figures; skew over flops and SRAM clock pins 79.5 ps SS / 70.8 ps FF
 ldpc_top_1228,ldpc_top,cts,-7.6,,10.1,,,,,mended top RTL (0b91440) and read data names kept (e77e00c); 13673 synthesized cells
 ldpc_top_1228,ldpc_top,global_route,-19.5,,-9.5,0,,,,987133 um; detailed route started after it
+ldpc_top_1228,ldpc_top,route,,,,0,1531,,,detailed route capped at nine passes (flow of 56d9325; target density 0.45); 1644 of 2032 markers after pass 7 at the spine's crossing
+ldpc_top_1228,ldpc_top,final,-82.0,-229.1,,0,1531,,,6 hold endpoints and 1020 slew pins in the flow's report; the ECO's repair reached -108.0 ps and the ECO was stopped
+ldpc_top_pad,ldpc_top,global_route,-261.7,-34085,-41.0,0,,,,trial outside the flow: cell padding of 2 and 1 sites with the placement improver off
+ldpc_top_d35,ldpc_top,cts,1.0,,9.2,,,,,target density 0.35 (now the flow's); busiest 10 um square 12.1 signal pins per um2
+ldpc_top_d30,ldpc_top,cts,-34.8,,11.4,,,,,trial outside the flow: target density 0.30

@@ -66,7 +66,12 @@ export POST_PDN_TCL = $(TOP_FLOW)/pdn_done.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 
 # Placement
-export PLACE_DENSITY = 0.45
+# The top's cells cover under a tenth of the free core, so the target density
+# alone decides how tightly they gather where the spine crosses the central
+# channel. At 0.45 that crossing reached 0.65 to 0.76 once the clock tree and
+# hold buffers were in, with 15 pins per square micrometre, and the detailed
+# router left 1,500 violations there.
+export PLACE_DENSITY = 0.35
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # Global placement stops with about a tenth of the cells over the engines,
 # some 30 um inside, beyond the detailed placer's default reach of 27 um.

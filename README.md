@@ -49,10 +49,11 @@ RTL: release 1.0 was built from the RTL of commit 5f9a5a6. Commit 0b91440 mends 
 
 ## Status
 
-Not signed off at the current commit. Commit 0b91440 mends the top's RTL (a `TABLE` write in BIST mode was never acknowledged), so the top needs a new layout, and both levels need `make signoff` and `signoff run` again. Where the work stands (`runs/make_signoff.rst`, eighth invocation, on a clone of commit 176ae6d):
+Not signed off at the current commit. Commit 0b91440 mends the top's RTL (a `TABLE` write in BIST mode was never acknowledged), so the top needs a new layout, and both levels need `make signoff` and `signoff run` again. Where the work stands (`runs/make_signoff.rst`, eighth invocation and the sections after it):
 
-- Engine: its inputs did not change. It was built again from an empty build folder on 28 December and reads the same figures as in release 1.0. `signoff run --record` gave SIGNOFF PASS with 28 checks in 2,137 s and left `runs/signoff.csv` unchanged (setup +12.68 ps, hold +2.639 ps, 82.363 mW). Its own scripts pass. Its skew over flops and SRAM clock pins is 79.5 ps slow and 70.8 ps fast, under the 80 ps target with 0.5 ps to spare (`runs/ldpc_engine_skew.rst`). `signoff run --release` at three threads, beside the top's detailed route, gave SIGNOFF PASS with 29 checks in 5,616 s, with the same mutant verdicts as in release 1.0 (survivor 104) and its record check passing.
-- Top: the build from the mended RTL reached detailed routing (synthesis 13,673 cells, global route without overflow, setup -19.5 ps and hold -9.5 ps at the global route). It had not finished when the session's records were written, and nothing after it has run (ECO, ECO route, the two link route stages, threshold ECO, the top's sign-off run, own scripts, scan, four-state on the netlists, virus toggles and hand-off views). The chain takes about eight hours on this machine, so it spans more than one session.
+- Engine: its inputs did not change. It was built again from an empty build folder on 28 December and reads the same figures as in release 1.0. `signoff run --record` gave SIGNOFF PASS with 28 checks in 2,137 s and left `runs/signoff.csv` unchanged (setup +12.68 ps, hold +2.639 ps, 82.363 mW). Its own scripts pass. Its skew over flops and SRAM clock pins is 79.5 ps slow and 70.8 ps fast, under the 80 ps target with 0.5 ps to spare (`runs/ldpc_engine_skew.rst`). `signoff run --release` at three threads gave SIGNOFF PASS with 29 checks in 5,616 s (survivor 104, as in release 1.0). After the bench began to hold the RTL's assertions off for the minimum reset length (commit 0e3ef61), the whole `signoff run` passed again at that commit (SIGNOFF PASS, 29 checks, 3,667 s, gatesim 24 of 24).
+- Top, first build from the mended RTL (flow of commit 56d9325, placement target density 0.45): global route without overflow, detailed route capped at nine passes with 1,531 violations left (release 1.0's build: 30), nearly all where the spine crosses the central channel. The final stage read setup -82.0 ps, and the ECO's repair made setup 70 ps worse than release 1.0's build at the same step, so the chain was stopped there. Sign-off's crossings check passed on that build's global route netlist, with the 32 read data crossings under the entry that names `u_reg_file.read_data` alone.
+- Top, second build: the placement target density is now 0.35 (`flow/ldpc_top/config.mk`). In a build of this flow in a clone, after the clock tree, the spine's busiest 10 um square holds 12.1 signal pins per square micrometre (16.8 at 0.45), and the stage reads setup +1.0 ps and hold +9.2 ps (-7.6 ps and +10.1 ps at 0.45). Its global and detailed route run next; the ECO, ECO route, two link route stages, threshold ECO, the top's sign-off run, own scripts, scan, four-state on the netlists, virus toggles and hand-off views follow. The chain takes about ten hours on this machine, so it spans sessions.
 
 Release 1.0 is commit 85b8cba (local tag `release-1.0`). At that commit both levels read **SIGNOFF PASS**, and every step of `make signoff` passed in one invocation (`runs/make_signoff.rst`, seventh invocation):
 
@@ -64,7 +65,7 @@ The top's figures in the table above come from its sign-off run of record in the
 
 Closed: specification (with the macro-access bound and the utilization measure), the top's setup, hold and port budgets in every mode and corner, slew at the outer engines' link pins (link route stages), flat timing across the hierarchy (threshold ECO), `scan_out` known after reset on the top's netlists, interface, integration notes and review table; reference model; RTL; testbench (twelve runs, with a memory fault planted for BIST, the BIST's accesses kept out of the activity counters, the virus's access rates judged against the Specification's bounds, and a case set for the canceller's LLR map; survivors 16 and 22 of the engine's first release draw are caught by it in the release run at e3b72fc); constraints for `func`, `shift` and `mbist`; the engine rebuilt, routed and signed off (SIGNOFF PASS) with its views at three corners, one corner a session; `make handoff` with self-contained SDCs for both levels and the top's own LEF and Liberty; the virus flop-toggle check (its top bench now models every clock gate, 1.006 on the threshold ECO's netlist); the IR repair stage for routed databases (proven on a trial engine, not needed by the rebuild); coverage and mutants in CI; formal proofs for two mutants that no test can show, and for a third (survivor 104 of the engine's release draw) a side-by-side run of the scheduler along the passes that the RTL allows, with a written argument that they are all its trajectories, not a proof (`make mutant-proofs`); CI split into three lanes (19 to 21 minutes); release 1.0 at commit 85b8cba, with every step of `make signoff` passing in one invocation and `signoff run --release` passing at both levels. After release 1.0: the `TABLE` write in BIST mode is acknowledged (engines in BIST mode count as idle, so `STATUS.busy` reads 0 there), with the bench's run `bist_table` and the same check in the `bist` run that sign-off runs, both failing on the RTL before the fix; the read data register keeps its names through synthesis and its crossing entry names it alone; the engine's skew is judged with its SRAM clock pins; the CI floorplan check holds the utilization to the specification's 1.5 points; and the documents give the input framing after reset, the code's shift table, the register latency count, BIST mode at the register port and the other rules that a reader could not verify from.
 
-Open at the current commit: the layout and sign-off of the mended top (see above), the top's `--release` run, and the crossing entry's check on a netlist of the mended top (the top build's synthesis names all 32 flops `u_reg_file.read_data[N]`, but sign-off's crossings check has not run on a netlist of it). The engine's skew margin is 0.5 ps at the slow corner.
+Open at the current commit: the layout and sign-off of the mended top (see above) and the top's `--release` run. The engine's skew margin is 0.5 ps at the slow corner.
 
 Open in release 1.0 (the virus access rates are listed in `signoff/pending`, and each item below is a listed miss or weakness of release 1.0): the engine's ECO stage, whose route left 12 markers, so the hand-off reads the routed database (`ENGINE_VARIANT=base`); the virus access rates (listed with their bounds); mutant 3 of the top's draw (bit 20 of an activity counter) survives sign-off's check, since showing it needs over a million counted accesses, and a long run outside CI and sign-off (`make mutant-long`, 493 s) kills it; mutant 104 of the engine's control draw survives too, and changes no output along the passes that the RTL allows, which `make mutant-proofs` shows by a side-by-side run, not a proof (`runs/bench_mutants.rst`); the flat setup margin of 7.1 ps on the configuration lines. The rules that the next top build should carry in its flow: the design-level slew limit in `ldpc_top.sdc` (now only in the mode SDCs, since the cached build was made without it), chains ending on flops with their own reset in the stitch (now re-ended by the ECO), the outer links routed on M6 and M7 in the global route stage itself (now the link route stages after the ECO), and the eight links' configuration pipes kept apart or placed at the die's centre (now the threshold ECO).
 

@@ -775,3 +775,37 @@ views, against the first build after the clock tree:
 At 0.30 the collector's XOR block stayed together at (360, 220) (0.67,
 13.3 pins/um2) while the other cells moved further apart, and setup lost
 35 ps, so 0.35 went into the flow.
+
+The global route then stopped both builds on overflow, after its 30
+congestion rounds: 43 gcells at 0.35 and 28 at 0.30 (setup -104.7 ps at
+0.30), all of them vertical gcells over the inner east engine between y 190
+and 258 um, on the outer engines' link nets (``u_link_6.g_result`` and
+``u_link_7.g_result`` inputs and their ``link_drive`` nets), where the
+engine leaves no vertical track. The first build had needed 26 of the 30
+rounds. Two more placements were tried in builds of their own, neither in
+the flow:
+
+- a partial placement blockage over the crossing (the central channel
+  between the inner engines) during global placement only, at 60% of the
+  usual density, removed before legalization since the detailed placer
+  takes any blockage as a hard one. It moved the clump into the spine's
+  middle strip: 0.67 and 15.6 pins/um2 at (330, 200) after the clock tree,
+  setup -8.5 ps; at the global route no overflow after 26 rounds, setup
+  -34.7 ps, hold +2.1 ps. With the link regions narrowed as well (below),
+  global placement diverged (GPL-0305).
+- link regions of 8 and 10 um in place of 16 and 20 um, which widens the
+  strip that the exclusive regions leave the top's own logic from 18 to 54
+  um. Setup was +7.5 ps after the clock tree and -10.2 ps at the global
+  route (no overflow, 30 rounds), but global placement left the register
+  file's decode at 0.90 and 24.5 pins/um2 at (340, 160) and the CRC block
+  at 0.83 and 16.1 at (360, 220).
+
+Every build's global placement diverged near the end and went back to its
+snapshot at an overflow of 0.10 to 0.11 (GPL-0998, GPL-0999). The top's
+cells are so few that the 10% of their area left overlapping can sit in
+two or three clumps, and those are the squares that the detailed router
+could not clear. The busiest square after global placement held 14.5
+signal pins/um2 at 0.45, 14.0 with the blockage, 24.5 with the narrow
+regions and 9.0 at a target density of 0.35, so 0.35 stays in the flow,
+and the global router's congestion rounds go from 30 to 100
+(``flow/ldpc_top/global_route.tcl``).

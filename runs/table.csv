@@ -88,3 +88,10 @@ ldpc_top_1228,ldpc_top,final,-82.0,-229.1,,0,1531,,,6 hold endpoints and 1020 sl
 ldpc_top_pad,ldpc_top,global_route,-261.7,-34085,-41.0,0,,,,trial outside the flow: cell padding of 2 and 1 sites with the placement improver off
 ldpc_top_d35,ldpc_top,cts,1.0,,9.2,,,,,target density 0.35 (now the flow's); busiest 10 um square 12.1 signal pins per um2
 ldpc_top_d30,ldpc_top,cts,-34.8,,11.4,,,,,trial outside the flow: target density 0.30
+ldpc_top_d35,ldpc_top,global_route,,,,43,,,,stopped on overflow after 30 congestion rounds (vertical gcells over the inner east engine on outer link nets)
+ldpc_top_d30,ldpc_top,global_route,-104.7,-496.2,-9.3,28,,,,trial outside the flow: stopped on overflow after 30 congestion rounds
+ldpc_top_b60,ldpc_top,cts,-8.5,,12.6,,,,,trial outside the flow: partial blockage at 60% over the crossing during global placement; clump moved to (330 200) um at 15.6 pins per um2
+ldpc_top_b60,ldpc_top,global_route,-34.7,-153.9,2.1,0,,,,trial outside the flow: same build
+ldpc_top_r1,ldpc_top,cts,7.5,,12.9,,,,,trial outside the flow: link regions 8 and 10 um wide; register file clump at 0.90 and 24.5 pins per um2
+ldpc_top_r1,ldpc_top,global_route,-10.2,-19.0,-2.2,0,,,,trial outside the flow: same build
+ldpc_top_r2,ldpc_top,place,,,,,,,,trial outside the flow: narrow link regions with the crossing blockage; global placement diverged (GPL-0305)

@@ -16,9 +16,11 @@ file delete -force $congestion_report
 # The critical nets go first and keep off resistive layers. Without that,
 # the router's congestion rounds left link wires on detours through the
 # central channel on M2 and M3 (848 ps of slew at an engine's pin, -218 ps
-# at SS); with it the worst slack read -29.7 ps.
+# at SS); with it the worst slack read -29.7 ps. The congestion rounds end
+# near 26 on most builds, and at 30 two builds were left with overflow over
+# the inner engines, so the router gets 100.
 utl::teeStringBegin
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 100 -allow_congestion -verbose \
   -critical_nets_percentage 10 -resistance_aware \
   -congestion_report_file $congestion_report
 set route_log [utl::teeStringEnd]

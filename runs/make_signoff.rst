@@ -809,3 +809,11 @@ signal pins/um2 at 0.45, 14.0 with the blockage, 24.5 with the narrow
 regions and 9.0 at a target density of 0.35, so 0.35 stays in the flow,
 and the global router's congestion rounds go from 30 to 100
 (``flow/ldpc_top/global_route.tcl``).
+
+With 100 rounds the global route of the 0.35 build ended without overflow
+after 44 rounds (32 min), at 982,165 um, setup -33.5 ps (TNS -77.9 ps) and
+hold -14.9 ps on global-route parasitics (first build: -19.5 ps and
+-9.5 ps), and its detailed route started at 17:36 on twelve threads. The
+placed top of that build (``make top-picture``, commit f958123):
+
+.. image:: ldpc_top_place_density.png

@@ -95,3 +95,4 @@ ldpc_top_b60,ldpc_top,global_route,-34.7,-153.9,2.1,0,,,,trial outside the flow:
 ldpc_top_r1,ldpc_top,cts,7.5,,12.9,,,,,trial outside the flow: link regions 8 and 10 um wide; register file clump at 0.90 and 24.5 pins per um2
 ldpc_top_r1,ldpc_top,global_route,-10.2,-19.0,-2.2,0,,,,trial outside the flow: same build
 ldpc_top_r2,ldpc_top,place,,,,,,,,trial outside the flow: narrow link regions with the crossing blockage; global placement diverged (GPL-0305)
+ldpc_top_d35,ldpc_top,global_route,-33.5,-77.9,-14.9,0,,,,100 congestion rounds (f958123): no overflow after 44; 982165 um; detailed route started after it

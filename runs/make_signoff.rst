@@ -817,3 +817,42 @@ hold -14.9 ps on global-route parasitics (first build: -19.5 ps and
 placed top of that build (``make top-picture``, commit f958123):
 
 .. image:: ldpc_top_place_density.png
+
+The detailed route of the 0.35 build (capped at nine passes, twelve
+threads, 31 GB at its peak) took 2 h 9 min and converged, against 3 h 15
+min and 1,531 violations for the first build::
+
+    pass          0      1      2      3      4      5      6      7      8
+    0.35       9067   1554   1128     62     44     34     33     33     33
+    0.45      13169   5882   5585   3392   2580   2262   2032   1835   1531
+
+The 33 left (27 metal spacing, 6 shorts) all lie within 20 um of the
+south edge, at the clock, reset, register and test pins, which the ECO
+moves clear of the M7 straps. The flow's final report (one corner at a
+time, as the flow reports it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup
+     - hold
+     - slew pins over 320 ps
+     - violations
+   * - 0.45 (first build)
+     - -82.0 ps (TNS -229.1 ps, 7 endpoints)
+     - 6 endpoints
+     - 1,020
+     - 1,531
+   * - 0.35
+     - -11.0 ps (1 endpoint)
+     - -21.8 ps (24 endpoints)
+     - 868
+     - 33
+
+The routed layout as the flow's final stage draws it, with the markers at
+the south edge:
+
+.. image:: ldpc_top_route_density.png
+
+The ECO stage started on this database at 19:55.

@@ -96,3 +96,5 @@ ldpc_top_r1,ldpc_top,cts,7.5,,12.9,,,,,trial outside the flow: link regions 8 an
 ldpc_top_r1,ldpc_top,global_route,-10.2,-19.0,-2.2,0,,,,trial outside the flow: same build
 ldpc_top_r2,ldpc_top,place,,,,,,,,trial outside the flow: narrow link regions with the crossing blockage; global placement diverged (GPL-0305)
 ldpc_top_d35,ldpc_top,global_route,-33.5,-77.9,-14.9,0,,,,100 congestion rounds (f958123): no overflow after 44; 982165 um; detailed route started after it
+ldpc_top_d35,ldpc_top,route,,,,0,33,,,detailed route 2 h 9 min; 9067 to 33 violations in nine passes; all 33 within 20 um of the south edge
+ldpc_top_d35,ldpc_top,final,-11.0,-11.0,-21.8,0,33,,,flow's final report: 1 setup and 24 hold endpoints; 868 slew pins; ECO started after it

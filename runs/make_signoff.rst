@@ -855,4 +855,10 @@ the south edge:
 
 .. image:: ldpc_top_route_density.png
 
-The ECO stage started on this database at 19:55.
+The ECO stage started on this database at 19:55. In its own timing model
+(engine arcs at an early derate of 0.76, 70 ps more setup uncertainty at the
+engine inputs) it read setup -67.1 ps and hold -32.3 ps before its repair and
+-5.8 ps and +5.0 ps after it, with 37 hold buffers; the first build read
+-108.0 ps after the same repair and release 1.0's build -37.6 ps. It added
+1,446 cells, moved 36 south edge pins clear of the M7 straps and left 2,894
+nets to its detailed route, which started at about 20:10.

@@ -861,4 +861,30 @@ engine inputs) it read setup -67.1 ps and hold -32.3 ps before its repair and
 -5.8 ps and +5.0 ps after it, with 37 hold buffers; the first build read
 -108.0 ps after the same repair and release 1.0's build -37.6 ps. It added
 1,446 cells, moved 36 south edge pins clear of the M7 straps and left 2,894
-nets to its detailed route, which started at about 20:10.
+nets to its detailed route, which started at about 20:10. That route was
+stopped at the end of the session; the ECO stage ran again from the same
+routed database on 28 December from 20:58, with the same repair figures.
+
+The ECO's detailed route (twelve threads, 31.6 GB at its peak) took 1 h 51
+min and ended with **no violation** in eight passes (19,715, 926, 724, 13,
+2, 1, 1, 0; release 1.0's build: 22,081 to 0 in seven). The final report
+on the routed ECO (the flow's, one corner at a time):
+
+- setup -150.0 ps (16 endpoints, TNS -644.9 ps), on the port ``out_first``:
+  the ECO moves out_first's gate (``_19435_``, OR3x4) from the spine at
+  (344.9, 195.6) um to beside the register of ``out_data[128]`` at (461.2,
+  225.0) um, and its input from the core reset's logic (``net11155``, 71 fF
+  from a BUFx12f) arrives with 623 ps of slew, 208 ps of wire delay. The
+  ECO's model had left 78 nets, this one among them, to the placement
+  estimate.
+- hold -12.3 ps at the fast corner (7 endpoints), on ``out_data[17]`` of
+  the output stage from the stage register of ``u_link_5``: the capture
+  clock leaves the output stage's clock gate (ICGx8DC) on a 40.8 fF wire
+  with 196 ps of slew, 66 ps of wire delay.
+- 67 pins over the 320 ps slew limit (950 ps at worst), nearly all on
+  repair buffers of long nets, among them the configuration lines into the
+  outer engines (``u_engine_6/st_count_enable``, -61.6 ps); no capacitance
+  pin. The ECO's model had counted 71 slew pins before the route.
+
+The link route stage that follows takes up every net with a pin over 256
+ps at the slow corner (``net11155`` too) and the outer engines' input links.

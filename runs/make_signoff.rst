@@ -888,3 +888,57 @@ on the routed ECO (the flow's, one corner at a time):
 
 The link route stage that follows takes up every net with a pin over 256
 ps at the slow corner (``net11155`` too) and the outer engines' input links.
+
+The ECO route stage found no marker in the ECO's route and only ran the
+final report and GDS again. The first link route stage then stopped
+(FLW-1118): it took up 911 nets (824 input links of the outer engines and
+87 other nets over 256 ps at the slow corner, ``net11155`` among them) and
+their global route on M6 and M7 ended after 3 min 31 s with **6,427 gcells
+of overflow** (180,503 um), where release 1.0's build had routed its links
+without overflow. The cause was not looked for in this session; the stamps
+of synth to eco_route hold in the build's cache, and the chain goes on from
+the link route stage.
+
+Hold after the ECO
+------------------
+
+Flat timing on the routed ECO (``flat_timing.tcl`` loaded, a probe outside
+the flow) read hold -6.0 ps in func at the fast corner on
+``u_output_stage.out_data[16]`` (scan input, from
+``u_collector.u_crc.word_part[26]`` through two BUFx4f) and -3.2 ps on the
+data input of ``out_data[17]``; shift read +4.5 ps. The capture clock of the
+output stage leaves its clock gate on a 40.8 fF wire with 196 ps of slew.
+No later stage adds cells, so the threshold ECO's generator
+(``flow/ldpc_top/vt_swaps.tcl``) now mends hold as well, by swapping the
+top's SLVT and LVT cells on the failing data paths to their RVT twins, in
+sessions at the fast corner after those at the slow corner, and a last
+round at the slow corner. Its make recipe, expanded by ``make -n`` and run
+on the routed ECO in place of the second link route (one thread, about
+2 h 10 min for nine sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sessions
+     - swaps
+     - setup WNS (flat)
+     - hold WNS (flat)
+   * - func, mbist, shift at slow
+     - 82 (78 to SLVT for setup, 4 to RVT for hold)
+     - -152.7 ps (``out_first``, which the link route takes up)
+     - slow +2.6 ps (it was +0.8; the setup swaps alone took it to -6.3)
+   * - func, mbist, shift at fast
+     - 92 (10 to RVT)
+     - -24.4 ps at fast
+     - fast +3.9 ps (it was -7.8 after the setup swaps)
+   * - func, mbist, shift at slow again
+     - 92
+     - -152.7 ps
+     - +2.6 ps
+
+The hold endpoints left below the 5 ps margin have no top cell that can
+be swapped: at the fast corner 21 scan and macro address inputs inside the
+engines (3.9 to 4.8 ps, paths of the engine alone), at the slow corner
+``u_link_7.g_result[1].u_stage.out_data[72]`` (scan input, 2.6 ps). This
+was a trial of the generator on the ECO's database; the stage itself runs
+on the second link route's database.

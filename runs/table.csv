@@ -100,3 +100,5 @@ ldpc_top_d35,ldpc_top,route,,,,0,33,,,detailed route 2 h 9 min; 9067 to 33 viola
 ldpc_top_d35,ldpc_top,final,-11.0,-11.0,-21.8,0,33,,,flow's final report: 1 setup and 24 hold endpoints; 868 slew pins; ECO started after it
 ldpc_top_d35,ldpc_top,eco,-5.8,-5.8,5.0,,,,,ECO repair in the stage's own model (before: -67.1 ps and -32.3 ps); 1446 cells added; 2894 nets to route again
 ldpc_top_d35,ldpc_top,eco,-150.0,-644.9,-12.3,0,0,,,routed ECO: detailed route 1 h 51 min: 19715 to 0 violations in eight passes; flow's final report 16 setup and 7 hold endpoints and 67 slew pins; out_first through its moved gate's 623 ps input
+ldpc_top_d35,ldpc_top,link_route,,,,6427,,,,first link route stage stopped (FLW-1118): 911 nets on M6-M7 left 6427 gcells of overflow in global route
+ldpc_top_d35,ldpc_top,vt_swaps_trial,-152.7,-468.1,2.6,,,,,threshold generator with the hold walk run on the routed ECO (trial): 92 swaps; flat hold +3.9 ps at fast (was -6.0) and +2.6 ps at slow

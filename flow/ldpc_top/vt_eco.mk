@@ -8,7 +8,10 @@
 # session at the slow corner, and lists the top's LVT and RVT cells on the
 # failing data paths; the stage swaps them to their SLVT twins on the
 # routed database (flow/ldpc_top/vt_eco.tcl), whose wires stay as they are,
-# and the flow's final report and GDS run on the vt variant.
+# and the flow's final report and GDS run on the vt variant. Sessions at the
+# fast corner then swap the top's SLVT and LVT cells on data paths below the
+# hold margin to their RVT twins, and a last round at the slow corner
+# mends any setup endpoint that those swaps took below the margin.
 TOP_VT_ECO_RESULTS = $(TOP_BUILD)/results/asap7/ldpc_top/vt
 TOP_VT_ECO_SOURCE = $(TOP_BUILD)/results/asap7/ldpc_top/link2
 TOP_VT_SWAPS = $(TOP_VT_ECO_RESULTS)/vt_swaps.txt
@@ -20,28 +23,34 @@ TOP_vt_eco_STEPS = FLOW_VARIANT=vt VT_ECO_SOURCE=link2 VT_ECO_SWAPS=$(TOP_VT_SWA
 
 # The swap list has a content stamp of its own (the second link route's
 # stamp, the generator and the flat timing script), so that a change to
-# the apply script alone does not time the top again. It is made one mode
-# after another, each starting from the swaps of the modes before it.
+# the apply script alone does not time the top again. It is made one
+# session after another (mode:corner), each starting from the swaps of the
+# sessions before it.
 TOP_VT_SWAP_MODES = func mbist shift
+TOP_VT_SWAP_SESSIONS = $(addsuffix :slow,$(TOP_VT_SWAP_MODES)) $(addsuffix :fast,$(TOP_VT_SWAP_MODES)) \
+  $(addsuffix :slow,$(TOP_VT_SWAP_MODES))
 TOP_VT_SWAP_INPUTS = $(PROJECT_ROOT)/flow/ldpc_top/vt_swaps.tcl $(PROJECT_ROOT)/scripts/signoff_own/flat_timing.tcl
 $(TOP_VT_SWAPS).hash: $(TOP_STAMPS)/link_route2.done FORCE | $(TOP_VT_ECO_RESULTS)
-	@{ cat $(TOP_STAMPS)/link_route2.hash; echo '$(TOP_VT_SWAP_MODES) $(TOP_VT_SWAP_MARGIN) $(ENGINE_VIEWS)'; \
+	@{ cat $(TOP_STAMPS)/link_route2.hash; echo '$(TOP_VT_SWAP_SESSIONS) $(TOP_VT_SWAP_MARGIN) $(ENGINE_VIEWS)'; \
 	   for file in $(TOP_VT_SWAP_INPUTS); do echo "$${file#$(PROJECT_ROOT)/}"; cat "$$file"; done; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_VT_SWAPS): $(TOP_VT_SWAPS).hash
-	@rm -f $@ $@.func $@.mbist $@.shift
-	@previous=none; \
-	for mode in $(TOP_VT_SWAP_MODES); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_LIBERTY='$(call own_liberty,SS)' \
+	@rm -f $@ $@.*_*
+	@previous=none; step=0; \
+	for session in $(TOP_VT_SWAP_SESSIONS); do \
+	  step=$$((step + 1)); mode=$${session%:*}; corner=$${session#*:}; \
+	  if [ $$corner = slow ]; then liberty='$(call own_liberty,SS)'; else liberty='$(call own_liberty,FF)'; fi; \
+	  log=$(TOP_VT_ECO_RESULTS)/vt_swaps_$${step}_$${mode}_$$corner.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" \
 	  FLAT_ENGINE_NETLIST=$(ENGINE_VIEWS)/6_final.v FLAT_ENGINE_SPEF=$(ENGINE_VIEWS)/6_final.spef \
 	  FLAT_TOP_NETLIST=$(TOP_VT_ECO_SOURCE)/6_final.v FLAT_TOP_SPEF=$(TOP_VT_ECO_SOURCE)/6_final.spef \
-	  VT_SWAP_MARGIN=$(TOP_VT_SWAP_MARGIN) VT_SWAPS_IN=$$previous VT_SWAPS_OUT=$@.$$mode \
-	  $(OWN_STA) $(PROJECT_ROOT)/flow/ldpc_top/vt_swaps.tcl > $(TOP_VT_ECO_RESULTS)/vt_swaps_$$mode.log 2>&1 \
-	    || { grep -E '^(FAIL|vt_swaps:)' $(TOP_VT_ECO_RESULTS)/vt_swaps_$$mode.log; exit 1; }; \
-	  grep -E '^vt_swaps: .*(earlier|swaps in)' $(TOP_VT_ECO_RESULTS)/vt_swaps_$$mode.log; \
-	  previous=$@.$$mode; \
+	  VT_SWAP_MARGIN=$(TOP_VT_SWAP_MARGIN) VT_SWAPS_IN=$$previous VT_SWAPS_OUT=$@.$${step}_$$mode \
+	  $(OWN_STA) $(PROJECT_ROOT)/flow/ldpc_top/vt_swaps.tcl > $$log 2>&1 \
+	    || { grep -E '^(FAIL|vt_swaps:)' $$log; exit 1; }; \
+	  grep -E '^vt_swaps: .*(earlier|swaps in|hold mended)' $$log; \
+	  previous=$@.$${step}_$$mode; \
 	done; \
 	cp $$previous $@
 

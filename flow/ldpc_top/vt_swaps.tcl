@@ -22,6 +22,23 @@
 # endpoint below VT_SWAP_MARGIN (ps, 5 by default) is taken in turn, every
 # such cell on its path is swapped, and the walk ends when every endpoint
 # below the margin has been taken once.
+#
+# Setup is mended in sessions at the slow corner only; hold is mended in
+# every session, after the setup walk, at either corner. The ECO's detailed
+# route lays the clock wires again, and on the 0.35 build of the mended top
+# the output stage's gated clock then arrived late on a 41 fF wire from
+# its clock gate, so that flat hold read -6.0 ps at the fast corner on scan
+# and data inputs of out_data, and the setup swaps took hold at the slow
+# corner from +0.8 ps to -6.3 ps (runs/make_signoff.rst). Each endpoint
+# whose hold slack lies below the margin is taken in turn, from the worst;
+# the top's SLVT and LVT cells on its data path, from the endpoint back to
+# the launch register (the launch register itself last, the capturing
+# register never), are swapped one at a time to their RVT twins, the
+# slowest threshold, until the endpoint's hold slack reaches the margin.
+# Cells swapped earlier are left as they are. A hold swap can take a setup
+# endpoint below the margin: the last round of slow sessions mends those
+# by the setup walk, and the flow's final report, the flat timing check and
+# sign-off judge both corners on the result.
 
 set ::env(FLAT_LOAD_ONLY) 1
 source [file join [file dirname [file normalize [info script]]] .. .. scripts signoff_own flat_timing.tcl]
@@ -34,6 +51,24 @@ proc slvt_twin {master} {
     }
   }
   return ""
+}
+
+proc rvt_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base]} {
+    set twin ${base}R
+    if {[llength [get_lib_cells -quiet */$twin]]} {
+      return $twin
+    }
+  }
+  return ""
+}
+
+proc hold_slack {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    stop "vt_swaps: no hold path to [get_full_name $pin]"
+  }
+  return [[lindex $ends 0] slack]
 }
 
 proc swap {name old new} {
@@ -68,10 +103,10 @@ if {$previous ne "none"} {
   }
   close $file
 }
-puts "vt_swaps: $mode $corner, [dict size $swaps] earlier swaps, setup WNS [ps [sta::worst_slack_cmd max]] ps TNS [ps [sta::total_negative_slack_cmd max]] ps"
+puts "vt_swaps: $mode $corner, [dict size $swaps] earlier swaps, setup WNS [ps [sta::worst_slack_cmd max]] ps TNS [ps [sta::total_negative_slack_cmd max]] ps, hold WNS [ps [sta::worst_slack_cmd min]] ps"
 
 set tried [dict create]
-for {set round 0} {$round < 200} {incr round} {
+for {set round 0} {$round < 200 && $corner eq "slow"} {incr round} {
   set end ""
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
                       -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
@@ -104,6 +139,68 @@ for {set round 0} {$round < 200} {incr round} {
     incr count
   }
   puts "vt_swaps: [get_full_name [$end pin]] at [ps [$end slack]] ps, $count cells swapped, setup WNS [ps [sta::worst_slack_cmd max]] ps"
+}
+
+# Hold, at either corner: every endpoint below the margin, worst first
+if {1} {
+  set margin_time [sta::time_ui_sta $margin]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [$path_end pin]
+  }
+  set mended 0
+  set left {}
+  foreach pin $ends {
+    set slack [hold_slack $pin]
+    if {$slack >= $margin_time} {
+      continue
+    }
+    set path [[lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0] path]
+    set capture [get_full_name [[lindex [$path pins] 0] instance]]
+    set launch ""
+    set candidates {}
+    foreach path_pin [$path pins] {
+      if {[get_property $path_pin is_register_clock]} {
+        set launch [get_full_name [$path_pin instance]]
+        break
+      }
+      set name [get_full_name [$path_pin instance]]
+      if {$name ne $capture && [string first / $name] < 0 && $name ni $candidates} {
+        lappend candidates $name
+      }
+    }
+    # The launch register goes last.
+    if {$launch ne "" && [set at [lsearch -exact $candidates $launch]] >= 0} {
+      set candidates [concat [lreplace $candidates $at $at] [list $launch]]
+    }
+    set count 0
+    foreach name $candidates {
+      if {[dict exists $swaps $name]} {
+        continue
+      }
+      set old [get_property [get_cells $name] ref_name]
+      set new [rvt_twin $old]
+      if {$new eq ""} {
+        continue
+      }
+      swap $name $old $new
+      dict set swaps $name [list $old $new]
+      incr count
+      set slack [hold_slack $pin]
+      if {$slack >= $margin_time} {
+        break
+      }
+    }
+    if {$count} {
+      incr mended
+    }
+    if {$slack < $margin_time} {
+      lappend left "[get_full_name $pin] [ps $slack]"
+    }
+    puts "vt_swaps: hold [get_full_name $pin], $count cells to RVT, now [ps $slack] ps"
+  }
+  puts "vt_swaps: $mode $corner, hold mended at $mended endpoints, [llength $left] below the margin: [join [lrange $left 0 9] {, }]"
 }
 
 set file [open $out w]

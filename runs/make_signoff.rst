@@ -946,7 +946,7 @@ on the second link route's database.
 The link route's overflow
 -------------------------
 
-We repeated the first link route's global route in probes outside the flow
+The first link route's global route was repeated in probes outside the flow
 (a copy of ``link_route.tcl`` that stops after the global route, three or
 four threads, on the routed ECO of the 0.35 build). It repeats exactly, and
 the overflow does not come from the 87 nets that this build adds to the
@@ -996,8 +996,8 @@ the capacity model (``-infinite_cap``), which left M6 at most 8 guides in
 a 0.57 um gcell in all but 248 gcells, and one column of 21 M7 guides in
 the spine. Its detailed route ended its first pass after 55 minutes with
 15,164 violations (3,072 M6 shorts; release 1.0's build had 3,783 after
-its first pass), and its second pass stood at 9,858 after 28 minutes. We
-stopped it there.
+its first pass), and its second pass stood at 9,858 after 28 minutes, where
+it was stopped.
 
 The stage now holds both layer ranges to M6 and M7 for the global route
 (commit of this record) and accepts overflow only where the congestion
@@ -1006,3 +1006,53 @@ an edge with no free track. The gate was run on the probes' reports. It
 passes the 50 edges above and fails the stage's first report (6,427
 against 6 entries), a report with one entry too few, one naming a link,
 one with two nets on an edge, and a missing report.
+
+The stage with this change ran once, in the chain of the 0.35 build after
+the ECO route stage: its global route passed the gate with the 50 edges
+above (FLW-1122), and the estimate after it read setup -36.9 ps at the slow
+corner, hold -6.9 ps at the fast one and no slew violation, with the links'
+guides covering 91,570 um2 of M6 and 4,534 um2 of M7. Its detailed route
+(twelve threads, about 27 GB) stood at 761 violations at 30% of its first
+pass (the capacity-free attempt's first pass ended at 15,164, release 1.0's
+at 3,783) when that session ended, and no stage after it ran. The next
+machine started with an empty cache, so that build is gone.
+
+Ninth invocation (commit 4362a87)
+---------------------------------
+
+The machine started with an empty cache again. ``make signoff`` was started
+on a clone of commit 4362a87, whose ``build/`` is an empty cache folder, at
+15:09 UTC on 29 December, with an OOM score of 500. It builds both levels
+from synthesis. A clean clone of the same commit passed ``.ci/run`` beside
+it in 886 s (empty HOME; only PATH, FLOW_HOME, PYTHON_EXE and CI set).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the ninth invocation
+     - time
+     - result
+   * - four-state, RTL
+     - 32 s
+     - pass (15 of 15)
+   * - engine, synthesis to views (eight threads)
+     - 66 min (detailed route 33 min, 20.4 GB at its peak)
+     - the same figures as the rebuild of 28 December: tree and repair setup
+       +11.3 ps, hold +14.4 ps; detailed route 18,549, 3,346, 2,715, 106, 4
+       and 0 violations in six passes
+   * - ``signoff run signoff/ldpc_engine.toml -j 8 --record``
+     - 1,265 s
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record. ``runs/signoff.csv`` did not change (setup
+       +12.68 ps, hold +2.639 ps, 82.363 mW, 42,203 synthesized cells)
+   * - scan shift, engine netlist
+     - 27 s
+     - pass, 32 of 32 chains
+   * - own scripts, engine
+     - 179 s
+     - pass: flat timing +12.7 ps setup SS, +2.6 ps hold FF (shift +4.5 ps);
+       skew over flops and SRAM clock pins 79.5 ps slow, 70.8 ps fast; SLVT
+       10.21%; utilization 54.52% placed, 56.41% routed
+   * - top, synthesis to tree (four threads)
+     - 15 min
+     - tree and repair: setup +1.0 ps, hold +9.2 ps, as in the second build

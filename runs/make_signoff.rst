@@ -1056,3 +1056,12 @@ it in 886 s (empty HOME; only PATH, FLOW_HOME, PYTHON_EXE and CI set).
    * - top, synthesis to tree (four threads)
      - 15 min
      - tree and repair: setup +1.0 ps, hold +9.2 ps, as in the second build
+   * - top global route (100 rounds)
+     - 27 min
+     - no overflow; setup -33.5 ps, hold -14.9 ps on global-route
+       parasitics, 982,165 um, as in the second build
+   * - top detailed route (twelve threads), fill, final report, GDS
+     - 1 h 13 min (detailed route 1 h 5 min, 30.9 GB at its peak)
+     - 9,067 violations after the first pass, 33 at the end (the second
+       build: 9,067 and 33, in 2 h 9 min beside other runs); final report
+       setup -11.0 ps, 868 slew pins, as in the second build

@@ -1065,3 +1065,14 @@ it in 886 s (empty HOME; only PATH, FLOW_HOME, PYTHON_EXE and CI set).
      - 9,067 violations after the first pass, 33 at the end (the second
        build: 9,067 and 33, in 2 h 9 min beside other runs); final report
        setup -11.0 ps, 868 slew pins, as in the second build
+   * - top ECO (repair, detailed route at twelve threads, final report,
+       GDS)
+     - 1 h 17 min (detailed route 51 min, 30.7 GB at its peak)
+     - as in the second build: 1,446 cells added, 36 south edge pins moved;
+       its own model -67.1 / -32.3 ps before and -5.8 / +5.0 ps after;
+       19,715 violations after the first pass and none at the end; final
+       report setup -150.0 ps (16 endpoints, TNS -644.9 ps), hold 7
+       endpoints, 67 slew pins
+   * - top ECO route stage
+     - 5 min
+     - no marker in the ECO's route (FLW-1041), report and GDS again

@@ -170,7 +170,10 @@ source $::env(FASTROUTE_TCL)
 if {![regexp {Routed nets:\s+(\d+)} $route_log -> routed] || $routed < [dict size $nets]} {
   utl::error FLW 1116 "link route: the global router routed [expr {[info exists routed] ? $routed : "no"}] of [dict size $nets] nets"
 }
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+# Without the capacity model (the second stage) the router's resource sums
+# wrap round to negative numbers ("Total -1654005111 3027 -0.00% 0 / 0 / 0"
+# on the 0.35 build), so the first three columns may carry a sign.
+if {![regexp -line {^Total\s+-?\d+\s+-?\d+\s+-?[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
   utl::error FLW 1117 "link route: no total overflow in the global router's final table"
 }
 # Overflow

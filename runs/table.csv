@@ -102,3 +102,8 @@ ldpc_top_d35,ldpc_top,eco,-5.8,-5.8,5.0,,,,,ECO repair in the stage's own model 
 ldpc_top_d35,ldpc_top,eco,-150.0,-644.9,-12.3,0,0,,,routed ECO: detailed route 1 h 51 min: 19715 to 0 violations in eight passes; flow's final report 16 setup and 7 hold endpoints and 67 slew pins; out_first through its moved gate's 623 ps input
 ldpc_top_d35,ldpc_top,link_route,,,,6427,,,,first link route stage stopped (FLW-1118): 911 nets on M6-M7 left 6427 gcells of overflow in global route
 ldpc_top_d35,ldpc_top,vt_swaps_trial,-152.7,-468.1,2.6,,,,,threshold generator with the hold walk run on the routed ECO (trial): 92 swaps; flat hold +3.9 ps at fast (was -6.0) and +2.6 ps at slow
+ldpc_engine_s9,ldpc_engine,final,12.68,0,2.639,0,0,,,ninth make signoff from an empty cache at 4362a87: the same figures as the rebuild; SIGNOFF PASS 28 checks in 1265 s
+ldpc_top_s9,ldpc_top,route,-11.0,,,0,33,,,ninth make signoff at 4362a87: detailed route 9067 to 33 violations in 1 h 5 min; as the d35 build
+ldpc_top_s9,ldpc_top,eco,-150.0,-644.9,,0,0,,,routed ECO: 19715 to 0 violations in 51 min; 16 setup and 7 hold endpoints and 67 slew pins; as the d35 build
+ldpc_top_s9,ldpc_top,link_route,-58.8,-145.0,,50,0,,,first link route stage: 50 single-net gcell edges left to the detailed router (FLW-1122); 2447 to 0 violations in five passes (50 min); 10 hold endpoints and 12 slew pins
+ldpc_top_s9,ldpc_top,link_route2,,,,,,,,stopped (FLW-1117): negative resource sums in the capacity-free global route's final table; parse mended at 9bf9268

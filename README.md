@@ -54,7 +54,7 @@ Not signed off at the current commit. Commit 0b91440 mends the top's RTL (a `TAB
 - Engine: its inputs did not change. It was built again from an empty build folder on 28 December and reads the same figures as in release 1.0. `signoff run --record` gave SIGNOFF PASS with 28 checks in 2,137 s and left `runs/signoff.csv` unchanged (setup +12.68 ps, hold +2.639 ps, 82.363 mW). Its own scripts pass. Its skew over flops and SRAM clock pins is 79.5 ps slow and 70.8 ps fast, under the 80 ps target with 0.5 ps to spare (`runs/ldpc_engine_skew.rst`). `signoff run --release` at three threads gave SIGNOFF PASS with 29 checks in 5,616 s (survivor 104, as in release 1.0). After the bench began to hold the RTL's assertions off for the minimum reset length (commit 0e3ef61), the whole `signoff run` passed again at that commit (SIGNOFF PASS, 29 checks, 3,667 s, gatesim 24 of 24).
 - Top, first build from the mended RTL (flow of commit 56d9325, placement target density 0.45): global route without overflow, detailed route capped at nine passes with 1,531 violations left (release 1.0's build: 30), nearly all where the spine crosses the central channel. The final stage read setup -82.0 ps, and the ECO's repair made setup 70 ps worse than release 1.0's build at the same step, so the chain was stopped there. Sign-off's crossings check passed on that build's global route netlist, with the 32 read data crossings under the entry that names `u_reg_file.read_data` alone.
 - Top, second build: the placement target density is now 0.35 (`flow/ldpc_top/config.mk`). Every build's global placement stops at an overlap of about 10% of the cell area, and for the top's few cells that 10% sits in two or three clumps; at 0.35 the busiest 10 um square after global placement holds 9.0 signal pins per square micrometre (14.5 at 0.45), and after the clock tree 12.1 (16.8), with setup +1.0 ps and hold +9.2 ps (-7.6 ps and +10.1 ps at 0.45), in a build in a clone whose flow files equal those of commit f958123. Its global route stopped after 30 congestion rounds with 43 gcells of overflow over the inner east engine, on outer engines' link nets, so the global router now gets 100 rounds (`flow/ldpc_top/global_route.tcl`). With them it ended without overflow after 44 rounds, at setup -33.5 ps and hold -14.9 ps on global-route parasitics (first build: -19.5 ps and -9.5 ps), and the detailed route of that build converged in nine passes to 33 violations, all at the south edge pins that the ECO moves (2 h 9 min; the first build left 1,531). Its final report reads setup -11.0 ps (one endpoint), hold -21.8 ps (24 endpoints) and 868 slew pins, before the ECO (first build: -82.0 ps). The ECO's repair brought setup to -5.8 ps and hold to +5.0 ps in its own timing model (first build: -108.0 ps; release 1.0's build: -37.6 ps), and its detailed route, run again on 28 December from the same routed database, ended with no violation in eight passes (1 h 51 min). The final report on the routed ECO reads setup -150.0 ps on `out_first`, through an input of its moved gate that arrives with 623 ps of slew, hold -12.3 ps at the fast corner (7 endpoints) and 67 slew pins; the link route stages that follow take up every net over 256 ps of slew. A crossing blockage during global placement, narrower link regions and a density of 0.30, each in a build of its own, were worse (`runs/make_signoff.rst`). The ECO route stage found no marker. The first link route stage's global route of its 911 nets on M6 and M7 left 6,427 gcells of overflow at first (release 1.0's build routed its links without): the global router plans on the capacity of every layer in the signal range (M2 to M7) and then assigns layers, so nets held to M6 and M7 overfilled them. The stage now holds both layer ranges to M6 and M7 for that route (`flow/ldpc_top/link_route.tcl`), which left 50 gcell edges of overflow, each with no free track and a single net other than a link, and it goes on only when the congestion report accounts for every overflowing edge that way. With that change the stage's global route passed on this build, with setup -36.9 ps, hold -6.9 ps and no slew violation in its estimate, and its detailed route stood at 761 violations at 30% of its first pass when that session ended; the next machine started with an empty cache, so the build is gone. Flat timing on the routed ECO read hold -6.0 ps at the fast corner on inputs of the output stage, whose gated clock arrives late; the threshold ECO's generator now also swaps cells on failing hold paths to RVT (`flow/ldpc_top/vt_swaps.tcl`), which on the routed ECO, as a trial, gave flat hold +3.9 ps at the fast corner and +2.6 ps at the slow one, with the endpoints left below the 5 ps margin inside the engines or without a top cell to swap. The second link route stage, threshold ECO, the top's sign-off run, own scripts, scan, four-state on the netlists, virus toggles and hand-off views have not run to the end on any build of the mended RTL; the first link route stage has, in the ninth invocation below.
-- Ninth invocation (`make signoff` at commit 4362a87, from an empty cache, started 15:09 UTC on 29 December; `runs/make_signoff.rst`, ninth invocation): the engine was built again in 66 minutes with the same figures in every digit (setup +12.68 ps, hold +2.639 ps, 82.363 mW; SIGNOFF PASS, 28 checks, `runs/signoff.csv` unchanged; own scripts pass, skew 79.5 / 70.8 ps; scan 32 of 32 chains; four-state on the RTL 15 of 15). The top repeated the second build stage by stage (detailed route 9,067 to 33 violations, final setup -11.0 ps; the ECO's route 19,715 to 0, setup -150.0 ps after it). The first link route stage then routed its 911 nets with no violation (2,447, 342, 303, 2, 0 in five passes, 50 minutes), and its final report reads setup -58.8 ps (4 endpoints; the worst at `out_data[30]`, behind the output stage's gated clock and a flop output with 329 ps of slew), hold below zero on 10 endpoints and 12 slew pins. The second link route stage stopped at once (FLW-1117): without the capacity model the router's resource sums wrap round to negative numbers, which the stage's parse of its final table refused. Commit 9bf9268 lets the parse take the sign. Since that script is an input of both link route stages, `make top-vt_eco` at that commit, in the same cache, routes the first stage again (its figures should repeat, as every stage so far did) and goes on; it was running when the figures in this README were written. No step after the top's build (the top's sign-off run, its own scripts, scan, four-state on its netlist, virus toggles, hand-off views, `--release`) has run on the mended top.
+- Ninth invocation (`make signoff` at commit 4362a87, from an empty cache, started 15:09 UTC on 29 December; `runs/make_signoff.rst`, ninth invocation): the engine was built again in 66 minutes with the same figures in every digit (setup +12.68 ps, hold +2.639 ps, 82.363 mW; SIGNOFF PASS, 28 checks, `runs/signoff.csv` unchanged; own scripts pass, skew 79.5 / 70.8 ps; scan 32 of 32 chains; four-state on the RTL 15 of 15). The top repeated the second build stage by stage (detailed route 9,067 to 33 violations, final setup -11.0 ps; the ECO's route 19,715 to 0, setup -150.0 ps after it). The first link route stage then routed its 911 nets with no violation (2,447, 342, 303, 2, 0 in five passes, 50 minutes), and its final report reads setup -58.8 ps (4 endpoints; the worst at `out_data[30]`, behind the output stage's gated clock and a flop output with 329 ps of slew), hold below zero on 10 endpoints and 12 slew pins. The second link route stage stopped at once (FLW-1117): without the capacity model the router's resource sums wrap round to negative numbers, which the stage's parse of its final table refused. Commit 9bf9268 lets the parse take the sign. Since that script is an input of both link route stages, `make top-vt_eco` at that commit, in the same cache, routes the first stage again (its figures should repeat, as every stage so far did) and goes on; it repeated the first stage's figures and was in the second stage's detailed route (global-route estimate setup -51.0 ps) when the figures in this README were written. The worst setup and hold paths after the first stage both come through the output stage's clock gate, which drives the 71 um to its branch's first buffer alone (260 ps of slew there at the slow corner, the stage's flops clocked at 628 ps); the tree script places that buffer a step away from the gate, and mending it means a new build from the clock tree stage, which has not been made. No step after the top's build (the top's sign-off run, its own scripts, scan, four-state on its netlist, virus toggles, hand-off views, `--release`) has run on the mended top.
 
 Release 1.0 is commit 85b8cba (local tag `release-1.0`). At that commit both levels read **SIGNOFF PASS**, and every step of `make signoff` passed in one invocation (`runs/make_signoff.rst`, seventh invocation):
 
